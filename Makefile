@@ -43,7 +43,7 @@ pdn: scan
 	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(BUILD)/pdn.odb,$(LAYOUT) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS),$(BUILD)/place.odb,$(LAYOUT) flow/place.tcl)
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS),$(BUILD)/place.odb,$(LAYOUT) flow/place.tcl)
 
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl

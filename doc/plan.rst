@@ -212,8 +212,14 @@ Scan
 ----
 
 Scan is full, with 16 chains, four in each shift group, on ``scan_in[15:0]``
-and ``scan_out[15:0]``. The four groups hold equal numbers of flops. Chains are
-balanced within a group and ordered by placement. No chain leaves its group.
+and ``scan_out[15:0]``. The four groups hold about equal numbers of flops
+(the unit table in the units document gives the split, within 5% of the
+mean). Chains are balanced within a group to one flop and ordered by
+placement: the stitching script orders each group's flops along a Hilbert
+curve over the die and cuts that order into four equal runs, so each chain
+stays compact and follows the leaf clusters that the clock tree later forms
+over the same placement. No chain leaves its group, so none needs a lockup
+latch.
 A crossing, if one is ever needed, goes only into the group clocked 5 ns
 later, through a lockup latch, because a latch on a 10 or 15 ns crossing
 opens on the capturing edge. No chain ends on a synchronizer's first stage.

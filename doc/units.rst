@@ -34,36 +34,36 @@ Hierarchy
      - ``u_front_clock_gate``
    * - ``u_dispatcher``
      - ``dispatcher``
-     - 0
-     - ``u_front_clock_gate``
+     - 1
+     - ``u_dispatch_clock_gate``
    * - ``g_lane[i].u_slice_fifo``
      - ``slice_fifo`` with ``u_ram`` (``sram_2p_512x32``)
-     - write side 0, read side ``i x 4 / LANES``
-     - front, lane ``i``
+     - write side 1, read side ``i x 4 / LANES``
+     - dispatch, lane ``i``
    * - ``g_lane[i].u_lane``
      - ``lane``
      - ``i x 4 / LANES`` (lane ``i`` in group ``i`` at ``LANES`` = 4)
      - ``g_lane[i].u_lane_clock_gate``
    * - ``u_state_store``
      - ``state_store`` with ``g_ram[j].u_ram`` (``sram_1p_64x64``)
-     - 1
+     - 2
      - ``u_state_clock_gate``
    * - ``u_error_queue``
      - ``error_queue`` with ``u_ram`` (``sram_2p_512x32``)
-     - 2
+     - 0
      - ``u_report_clock_gate``
    * - ``u_map_crossbar``
      - ``map_crossbar``
-     - 3
-     - ``u_bank_clock_gate``
+     - 2
+     - ``u_crossbar_clock_gate``
    * - ``u_report_tx``
      - ``report_tx``
-     - 2
+     - 0
      - ``u_report_clock_gate``
    * - ``g_bank[b].u_map_bank``
      - ``map_bank`` with ``u_ram`` (``sram_1p_512x64``)
-     - 3
-     - ``u_bank_clock_gate``
+     - ``min(b + 1, 3)``
+     - ``g_bank[b].u_bank_clock_gate``
    * - ``u_mbist_ctrl``
      - ``mbist_ctrl``
      - 3
@@ -77,7 +77,11 @@ Hierarchy
      - 0
      - none
 
-A root clock gate sits in the group of the units it clocks. Each gate's
+A root clock gate sits in the group of the units it clocks. The common
+units are dealt to the groups so that each group holds about a quarter of
+the flops (3,193, 3,082, 3,194 and 2,940 in the placement of the scan
+netlist), which is why the dispatcher, the banks and the crossbar have gates
+of their own. Each gate's
 enable is held for two more edges after its unit goes quiet
 (``clock_enable_hold``), so that an SRAM access still in a wrapper's input
 register and a one-cycle event pulse still complete. Every root clock gate is a ``clock_gate`` (``sg13g2_slgcp_1`` inside, with

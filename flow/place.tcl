@@ -130,6 +130,9 @@ puts "Global placement"
 report_worst_slack -max
 report_tns
 
+# Scan chains
+source flow/scan_stitch.tcl
+
 # Electrical repair
 repair_design
 join_regions

@@ -58,6 +58,10 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Scan chains
+set scan_groups 4
+set chains_per_group 4
+
 # Power grid
 set rail_width 0.44
 set strap_m5_width 2.0
@@ -77,4 +81,24 @@ set setup_margin 0.0
 set buffer_cells sg13g2_buf_*
 set rebuffer_chain_min 4
 set anchor_rows 4
+set hold_margin 0.1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the leaves. The SRAM lead is the plan's 1.0 ns plus margin.
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.3
+set clock_ndr_levels half
+set clock_buffers sg13g2_buf_*
+set clock_root_buffer sg13g2_buf_16
+set clock_trunk_layers Metal4-Metal5
+set sram_clock_lead 1.2
+
+# Routing
+# Lower layers lose most of their capacity to pin access and rails (see the plan's routing section).
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set droute_iterations 64

@@ -192,9 +192,10 @@ module orthoclase_sed
 
   // Root clock gates
   logic front_clk;
+  logic dispatch_clk;
   logic state_clk;
   logic report_clk;
-  logic bank_clk;
+  logic crossbar_clk;
   logic bist_clk;
   logic front_enable;
   logic state_enable;
@@ -202,9 +203,10 @@ module orthoclase_sed
   logic bank_enable;
   logic bist_enable;
   logic front_held;
+  logic dispatch_held;
   logic state_held;
   logic report_held;
-  logic bank_held;
+  logic crossbar_held;
 
   assign front_enable = in_tvalid || scanner_busy || dispatcher_busy || bist_active;
   assign state_enable = state_busy || bist_active;
@@ -223,24 +225,31 @@ module orthoclase_sed
   );
 
   clock_enable_hold u_state_enable_hold (
-    .clk         (group_clk[1]),
+    .clk         (group_clk[2]),
     .rst_n       (rst_n),
     .enable      (state_enable),
     .held_enable (state_held)
   );
 
   clock_enable_hold u_report_enable_hold (
-    .clk         (group_clk[2]),
+    .clk         (group_clk[0]),
     .rst_n       (rst_n),
     .enable      (report_enable),
     .held_enable (report_held)
   );
 
-  clock_enable_hold u_bank_enable_hold (
-    .clk         (group_clk[3]),
+  clock_enable_hold u_dispatch_enable_hold (
+    .clk         (group_clk[1]),
+    .rst_n       (rst_n),
+    .enable      (front_enable),
+    .held_enable (dispatch_held)
+  );
+
+  clock_enable_hold u_crossbar_enable_hold (
+    .clk         (group_clk[2]),
     .rst_n       (rst_n),
     .enable      (bank_enable),
-    .held_enable (bank_held)
+    .held_enable (crossbar_held)
   );
 
   clock_gate u_front_clock_gate (
@@ -251,24 +260,31 @@ module orthoclase_sed
   );
 
   clock_gate u_state_clock_gate (
-    .clk         (group_clk[1]),
+    .clk         (group_clk[2]),
     .enable      (state_held),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
   clock_gate u_report_clock_gate (
-    .clk         (group_clk[2]),
+    .clk         (group_clk[0]),
     .enable      (report_held),
     .test_enable (scan_en),
     .gated_clk   (report_clk)
   );
 
-  clock_gate u_bank_clock_gate (
-    .clk         (group_clk[3]),
-    .enable      (bank_held),
+  clock_gate u_dispatch_clock_gate (
+    .clk         (group_clk[1]),
+    .enable      (dispatch_held),
     .test_enable (scan_en),
-    .gated_clk   (bank_clk)
+    .gated_clk   (dispatch_clk)
+  );
+
+  clock_gate u_crossbar_clock_gate (
+    .clk         (group_clk[2]),
+    .enable      (crossbar_held),
+    .test_enable (scan_en),
+    .gated_clk   (crossbar_clk)
   );
 
   clock_gate u_bist_clock_gate (
@@ -311,7 +327,7 @@ module orthoclase_sed
   dispatcher #(
     .LANES (LANES)
   ) u_dispatcher (
-    .clk                (front_clk),
+    .clk                (dispatch_clk),
     .rst_n              (rst_n),
     .stream_enable      (stream_enable),
     .stream_standard    (stream_standard),
@@ -366,7 +382,7 @@ module orthoclase_sed
     );
 
     slice_fifo u_slice_fifo (
-      .wr_clk        (front_clk),
+      .wr_clk        (dispatch_clk),
       .rd_clk        (lane_clk),
       .rst_n         (rst_n),
       .wr_valid      (fifo_wr_valid[i]),
@@ -432,7 +448,7 @@ module orthoclase_sed
   map_crossbar #(
     .LANES (LANES)
   ) u_map_crossbar (
-    .clk        (bank_clk),
+    .clk        (crossbar_clk),
     .rst_n      (rst_n),
     .map_valid  (map_valid),
     .map_ready  (map_ready),
@@ -443,7 +459,27 @@ module orthoclase_sed
     .busy       (crossbar_busy)
   );
 
+  // Spread the banks over groups 1 to 3 to balance the shift groups
   for (genvar b = 0; b < LANES; b++) begin : g_bank
+    localparam int BANK_GROUP = (b + 1 < GROUPS - 1) ? b + 1 : GROUPS - 1;
+
+    logic bank_clk;
+    logic bank_held;
+
+    clock_enable_hold u_bank_enable_hold (
+      .clk         (group_clk[BANK_GROUP]),
+      .rst_n       (rst_n),
+      .enable      (bank_enable),
+      .held_enable (bank_held)
+    );
+
+    clock_gate u_bank_clock_gate (
+      .clk         (group_clk[BANK_GROUP]),
+      .enable      (bank_held),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     map_bank u_map_bank (
       .clk         (bank_clk),
       .rst_n       (rst_n),

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=7.843
 top=orthoclase_sed_tb
 simulators=${SIMULATORS:-"verilator simulator"}
