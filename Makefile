@@ -7,6 +7,7 @@ export FLOW_BUILD := $(BUILD)
 
 RTL := rtl/sed_pkg.sv $(filter-out rtl/sed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SETTINGS := flow/settings.tcl constraints/flow.sdc
+HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Run a stage only when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) output, $(4) command
@@ -25,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place check-floorplan check-logs early
+.PHONY: flow synth floorplan scan pdn place cts grt droute final check-floorplan check-logs early
 
 # Synthesis through placement at full size, with the floorplan and log checks
 flow: check-floorplan check-logs
@@ -44,6 +45,18 @@ pdn: scan
 
 place: pdn
 	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS),$(BUILD)/place.odb,$(LAYOUT) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/cts.odb,$(LAYOUT) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(BUILD)/cts.odb flow/grt.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/grt.odb,$(LAYOUT) flow/grt.tcl)
+
+droute: grt
+	$(call stage,droute,$(BUILD)/grt.odb flow/droute.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/route.odb,$(LAYOUT) flow/droute.tcl)
+
+final: droute
+	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
 
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl

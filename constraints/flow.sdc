@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Mode selection
 # test_mode, scan_en and the BIST enable register are left free, so the scan shift paths and both
 # edges of BIST enable get setup and hold repair at the core clock.
+# The clock muxes' selects are static in every mode, so their arcs into the clock network are cut.
+# Left in, scan_en and test_mode reach every register clock pin as data, and the clock tree and the
+# port budgets that count from the registers' mean clock arrival would see them.
+set_disable_timing -from S -to X [get_cells {g_group[*].u_clock_mux.u_cell g_group[*].g_other.u_test_clock_mux.u_cell u_reg_clock_mux.u_cell}]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -64,6 +68,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_edge -max 0.0 $scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs
+
+# Scan outputs
+# The chain ends are timed against the core clock with no output delay for the same reason.
+set_output_delay {*}$core_edge -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # Register port crossings
 # Every crossing between reg_clk and core_clk goes through the request and acknowledge synchronizers.

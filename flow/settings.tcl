@@ -85,15 +85,16 @@ set hold_margin 0.1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the leaves. The SRAM lead is the plan's 1.0 ns plus margin.
+# Liberty's fanout limit of 8 binds the leaves.
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
 set clock_ndr_levels half
-set clock_buffers sg13g2_buf_*
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_trunk_layers Metal4-Metal5
-set sram_clock_lead 1.2
+set sram_clock_buffer sg13g2_buf_8
+set sram_repeater_spacing 300.0
 
 # Routing
 # Lower layers lose most of their capacity to pin access and rails (see the plan's routing section).
@@ -102,3 +103,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set droute_iterations 64
+
+# Trial settings
+# A run may name a file of settings that override the ones above, to try a change in its own build
+# folder before it is committed here.
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }

@@ -1,0 +1,45 @@
+# Final views and reports
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_liberty $slow_lib
+foreach lib $macro_slow_libs { read_liberty $lib }
+read_db $build_dir/route.odb
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+global_connect
+
+# Write the layout views
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_db $build_dir/final.odb
+
+# Time the extracted layout at the slow corner
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+write_spef $build_dir/final_slow.spef
+puts "Routed timing at the slow corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build_dir/final_worst.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 3 > $build_dir/final_hold.rpt
+check_setup -verbose > $build_dir/final_setup.rpt
+set report [open $build_dir/final_setup.rpt a]
+puts $report "constraint checks complete"
+close $report
+
+# Count what the router left
+check_antennas -report_file $build_dir/final_antenna.rpt
+report_design_area
+puts "Final views written to $build_dir/final.def"
