@@ -64,6 +64,7 @@ set chains_per_group 4
 
 # Power grid
 set rail_width 0.44
+set rail_via_columns 4
 set strap_m5_width 2.0
 set strap_m5_pitch 60.48
 set strap_tm1_width 6.0
