@@ -64,6 +64,17 @@ check-floorplan: place
 check-logs: place
 	$(CHECK_LOGS) $(BUILD)
 
+# Gate-level checks, on the routed netlist when there is one, else on the placed one
+NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/place.v),$(BUILD)/final.v)
+
+.PHONY: scan-sim reset-xcheck
+
+scan-sim:
+	python3 scripts/scan_shift/scan_shift.py $(NETLIST) --stitch-report $(BUILD)/scan_chains.rpt
+
+reset-xcheck:
+	python3 scripts/reset_xcheck/reset_xcheck.py $(NETLIST)
+
 # Early sign-off on the placed layout
 early: place
 	signoff run signoff/orthoclase_sed.toml --early $(BUILD)/place.def --out build/signoff_early

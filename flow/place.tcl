@@ -196,6 +196,7 @@ estimate_parasitics -placement
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
+write_verilog $build_dir/place.v
 
 # Placed timing
 puts "Placed timing at the slow corner"
