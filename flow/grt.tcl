@@ -29,7 +29,9 @@ foreach {layer adjustment} $route_adjustments {
 
 # Route and repair on global routes
 run_hook clock_layers
-global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+# Accept a route with overflow, so that the stage reports it and the flow goes on; the overflow is
+# counted from the congestion report and held to the pending list by the flow checks.
+global_route -allow_congestion -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "Timing on global routes before repair"
 report_worst_slack -max

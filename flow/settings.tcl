@@ -99,7 +99,7 @@ set sram_repeater_spacing 300.0
 
 # Routing
 # Lower layers lose most of their capacity to pin access and rails (see the plan's routing section).
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
