@@ -19,7 +19,7 @@ def main():
     build = sys.argv[1]
     failures = 0
 
-    for stage in ("floorplan", "scan", "pdn", "place"):
+    for stage in ("floorplan", "scan", "pdn", "place", "cts", "grt"):
         path = os.path.join(build, stage + ".log")
         print("Checking %s" % path)
         if not os.path.isfile(path):

@@ -17,3 +17,6 @@ export SIMULATE
 SIMULATE_NETLIST = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify
 export SIMULATE_NETLIST
 export FLOW_HOOKS := tools/hooks
+
+# Equivalence: gatesyn writes the RTL reference and eqcheck proves a layout netlist against it
+EQUIVALENCE = tools/equivalence.sh
