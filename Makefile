@@ -26,10 +26,10 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place cts grt droute final check-floorplan check-logs early
+.PHONY: flow synth floorplan scan pdn place cts grt droute final gds check-floorplan check-logs check-route early equivalence signoff
 
-# Synthesis through placement at full size, with the floorplan and log checks
-flow: check-floorplan check-logs
+# Synthesis through global routing at full size, with the floorplan, log and route checks
+flow: check-floorplan check-logs check-route
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl constraints/flow.sdc,$(BUILD)/synth.v,$(SYNTHESIZE) $(BUILD))
@@ -58,11 +58,27 @@ droute: grt
 final: droute
 	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
 
+PYTHON_EXE ?= python3
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+	$(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+
+gds: final
+	$(call stage,gds,$(BUILD)/final.def scripts/def_to_gds.py,$(BUILD)/final.gds,$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/final.def $(BUILD)/final.gds --lyt $(PLATFORM)/sg13g2.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)))
+
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
-check-logs: place
+check-logs: grt
 	$(CHECK_LOGS) $(BUILD)
+
+check-route: grt
+	python3 scripts/route_check.py $(BUILD)/grt_congestion_repair.rpt $(BUILD)/grt.log signoff/pending
 
 # Gate-level checks, on the routed netlist when there is one, else on the placed one
 NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/place.v),$(BUILD)/final.v)
@@ -74,6 +90,32 @@ scan-sim:
 
 reset-xcheck:
 	python3 scripts/reset_xcheck/reset_xcheck.py $(NETLIST)
+
+# Physical checks that sign-off does not make, on the latest layout database
+.PHONY: idle-power ir-drop hold-area clock-tree physical-checks
+
+idle-power:
+	LAYOUT="$(LAYOUT)" scripts/idle_power.sh
+
+ir-drop: idle-power
+	LAYOUT="$(LAYOUT)" scripts/power/ir_check.sh
+
+hold-area:
+	$(LAYOUT) scripts/hold_area.tcl
+
+clock-tree:
+	LAYOUT="$(LAYOUT)" scripts/clock_tree_check.sh
+
+physical-checks: idle-power ir-drop hold-area clock-tree
+
+# Equivalence of the last layout netlist with the RTL, scan held off
+equivalence: grt
+	$(EQUIVALENCE) $(BUILD)/grt.v
+
+# Full sign-off from a clean checkout: layout to GDS, the sign-off command in every mode, and the
+# project's own checks
+signoff: gds scan-sim reset-xcheck physical-checks
+	signoff run signoff/orthoclase_sed.toml --out build/signoff
 
 # Early sign-off on the placed layout
 early: place
@@ -95,5 +137,5 @@ cases:
 signoff-bench:
 	signoff run signoff/orthoclase_sed.toml --only lock,design,bench,mutants --out build/signoff_bench
 
-# Continuous integration: model, bench sign-off, flow at full size and early sign-off
-ci: model-test signoff-bench flow early
+# Continuous integration: model, bench sign-off, flow at full size, early sign-off and gate-level checks
+ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence

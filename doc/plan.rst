@@ -297,6 +297,39 @@ the south edge, evenly spaced, and these are the feed points given to
 sign-off. Metal5 straps cross every macro to reach its Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins.
 
+The rails rise to TopMetal1 only, at each strap crossing, through via stacks
+four cuts wide, so Metal2 and Metal4 lose under 2 um of tracks at each
+crossing. The core's Metal5 straps run between the macros and meet TopMetal1
+only. A rail is never joined to a Metal5 strap laid along it, because that
+joint is one via array as long as the strap, and its Metal2 to Metal4 metal
+closes every vertical routing track (the global route congestion record in
+runs/ shows the effect). TopMetal1 pairs stand 40 um apart, 6 um wide with
+3 um between VDD and VSS, which keeps every rail within 20 um of a way up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Joined to
+   * - Metal1 rails
+     - 0.44
+     - 3.78 (every row)
+     - TopMetal1, four cuts a crossing
+   * - Metal5, core
+     - 2.0
+     - 60.48 (VDD and VSS one row apart)
+     - TopMetal1
+   * - Metal5, over each macro
+     - 2.0
+     - 20.0
+     - macro pins on Metal4, TopMetal1
+   * - TopMetal1
+     - 6.0
+     - 40.0 (VDD and VSS 3.0 apart)
+     - Metal1, Metal5, supply taps
+
 The static drop limit is 2% per rail at 1.25 times the larger of full-load
 functional and shift power, so the drop at the measured power must stay
 within 2 / 1.25 = 1.6%. Shift may set the case, because ``scan_en`` opens every

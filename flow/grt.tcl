@@ -58,6 +58,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 write_db $build_dir/grt.odb
+write_verilog $build_dir/grt.v
 write_guides $build_dir/grt.guide
 
 puts "Timing on global routes at the slow corner"

@@ -1,4 +1,4 @@
-include = "signoff/orthoclase_sed.limits.toml"
+include = ["signoff/orthoclase_sed.limits.toml", "signoff/supply_taps.toml"]
 design = "design.json"
 patience = 4
 
@@ -31,6 +31,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The committed feed points must match the ones the power grid stage places
+[[rebuilt]]
+committed = "signoff/supply_taps.toml"
+built = "build/flow/supply_taps.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
