@@ -303,8 +303,12 @@ crossing. The core's Metal5 straps run between the macros and meet TopMetal1
 only. A rail is never joined to a Metal5 strap laid along it, because that
 joint is one via array as long as the strap, and its Metal2 to Metal4 metal
 closes every vertical routing track (the global route congestion record in
-runs/ shows the effect). TopMetal1 pairs stand 40 um apart, 6 um wide with
-3 um between VDD and VSS, which keeps every rail within 20 um of a way up.
+runs/ shows the effect). TopMetal1 pairs stand 80 um apart, 6 um wide with
+3 um between VDD and VSS, which keeps every rail within 40 um of a way up.
+Pairs 40 um apart cut the functional drop from 1.70% to 1.07%, but their
+via stacks doubled the vertical tracks lost under the straps, and global
+route overflow rose from 1,924 to 5,744 gcell edges, so the pitch stays at
+80 um until the routing is clear.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +331,7 @@ runs/ shows the effect). TopMetal1 pairs stand 40 um apart, 6 um wide with
      - macro pins on Metal4, TopMetal1
    * - TopMetal1
      - 6.0
-     - 40.0 (VDD and VSS 3.0 apart)
+     - 80.0 (VDD and VSS 3.0 apart)
      - Metal1, Metal5, supply taps
 
 The static drop limit is 2% per rail at 1.25 times the larger of full-load

@@ -69,7 +69,7 @@ set strap_m5_width 2.0
 set strap_m5_pitch 60.48
 set strap_tm1_width 6.0
 set strap_tm1_spacing 3.0
-set strap_tm1_pitch 40.0
+set strap_tm1_pitch 80.0
 set macro_strap_width 2.0
 set macro_strap_spacing 2.0
 set macro_strap_pitch 20.0
