@@ -10,3 +10,4 @@ orthoclase-sed
    lane_mpeg2
    lane_vc1
    design_review
+   physical_checks

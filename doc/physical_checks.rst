@@ -1,0 +1,218 @@
+Physical checks
+===============
+
+Four targets of the specification are not measured by the sign-off command:
+the static IR drop at shift power, the idle standard-cell power against full
+load, the area of the hold buffers, and the insertion delay, skew and SRAM
+lead of the clock tree. The project's own scripts measure them on the latest
+layout database, in sessions of the layout tool with three threads. Each
+script prints its figures as it runs, writes a report to ``build/pwr/``, and
+exits non-zero when a figure misses its limit or when it cannot measure.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Limit
+     - Report
+   * - ``idle-power``
+     - ``scripts/idle_power.sh``
+     - idle at most 15% of full load, 90% of the flops paired with the
+       testbench
+     - ``idle_power.rpt``
+   * - ``ir-drop``
+     - ``scripts/power/ir_check.sh``
+     - 1.6% per rail (``ir_drop_pct`` of the sign-off configuration)
+     - ``ir_func.rpt``, ``ir_shift.rpt``, maps ``ir_MODE_NET.png``
+   * - ``hold-area``
+     - ``scripts/hold_area.tcl``
+     - under 2% of the standard-cell area
+     - ``hold_area.rpt``
+   * - ``clock-tree``
+     - ``scripts/clock_tree_check.sh``
+     - insertion delay 3.0 ns, skew 0.7 ns
+     - ``clock_CORNER_MODE.rpt``
+
+The scripts take ``final.odb`` when it exists, else ``route.odb``,
+``cts.odb`` or ``place.odb``. You can name another database with
+``CHECK_DB=path`` on the make command line. Run ``idle-power`` before
+``ir-drop``, because the functional IR case takes its activity from the
+workload trace that ``idle-power`` leaves behind. Without that trace the
+functional case falls back to the timer's default activity and says so.
+
+Routed databases are extracted with the platform's rules. Earlier ones are
+timed and priced with wires estimated from placement.
+
+Static IR drop
+--------------
+
+The drop is solved for VDD and VSS from exactly the feed points that
+sign-off is given: the five TopMetal1 taps of each rail on the north edge
+and the five on the south edge, read from ``supply_taps.toml``. The script
+checks that there are five taps per rail on each edge and that each one lies
+on a TopMetal1 wire or pin of its own net, so a tap file that no longer
+matches the database fails. Power and drop are taken at the typical corner
+(1.20 V), as sign-off does, and the worst drop is read from the voltage of
+every cell pin on the rail.
+
+In shift mode (``constraints/shift.sdc``, ``test_mode`` and ``scan_en``
+high, four 50 MHz test clocks) every flop output toggles on half of the
+shift cycles, and its fanout follows by propagation. Every clock gate is
+held open, because ``scan_en`` forces them, and the SRAMs stay deselected
+with only their clock pins switching. The functional case uses
+``constraints/func.sdc`` with the workload's activity. Sign-off judges the
+functional case on its own, so the functional figure here serves the maps.
+
+The limit is 2% at 1.25 times the measured power, so 1.6% at the measured
+power. Because the drop is static, the 5 ns stagger of the shift groups does
+not change it.
+
+Idle power
+----------
+
+The testbench is built from the RTL in Verilator with SAIF tracing. A
+wrapper module opens the trace, so the testbench itself writes no file. Each
+of the ``idle`` and ``workload`` runs is first run whole and must end in
+``BENCH PASS``. Its ``FIGURE`` lines give the window (``idle_start_ns`` to
+``idle_end_ns``, ``busy_start_ns`` to ``busy_end_ns``). The run is then
+repeated twice, traced up to the start and up to the end of the window, and
+the difference of the two traces is the activity of the window, since a run
+repeats exactly.
+
+Synthesis keeps each register's name and polarity, so every flop of the
+layout is paired with its source register by name, less the suffix that
+synthesis adds (``u_scanner.history_q[3]$_DFF_PN0_``). The outputs of the
+instantiated clock gates and clock muxes are paired by instance name, and
+the input ports by port name. The timer propagates the rest through the
+logic and the clock tree, so a closed root clock gate stops its whole
+subtree. The check fails when fewer than 90% of the flops are paired.
+
+Standard-cell power is the total less the SRAMs, at the typical corner.
+
+Hold buffer area
+----------------
+
+Hold repair names every cell that it inserts ``hold<N>``. The script sums
+their area against the area of every standard cell other than fill, decap,
+tap and antenna cells, and fails when no cell carries that name, because
+hold cells could then not be told apart. It also fails on a ``hold<N>`` cell
+that is neither a buffer nor a delay cell.
+
+Clock tree
+----------
+
+Each corner (slow 1.08 V 125 C, typical, fast) and each of the functional
+and shift modes is timed in a session of its own, with propagated clocks and
+without the 5% OCV derates, since the limits are on the tree itself. The
+arrival of the rising edge is measured at the clock pin of every register,
+SRAMs aside, from the edge of the clock at its port. The core domain is
+every register that ``core_clk`` reaches in functional mode, and shift group
+``g`` is every register that ``test_clk<g>`` reaches in shift mode.
+Insertion delay is the latest arrival and skew the latest less the earliest.
+The register port domain (``reg_clk``) is reported without a limit.
+
+The check fails when a register clock pin has no clock, when a domain or
+group reaches no register, and when a clock net still drives more than 64
+register clock pins, which means that no tree was built.
+
+The SRAM lead is the mean arrival at the registers of the macro's own
+wrapper less the arrival at the macro's clock pin. These registers launch
+the macro's inputs, so the lead decides hold at the macro pins. The lead
+against the mean of the whole core domain is reported beside it. The aim of
+1.2 to 1.3 ns at the slow corner is marked, not enforced.
+
+Results
+-------
+
+On the clock tree database of commit a2637c1 (111,507 synthesized cells,
+12,413 flops, 10 SRAMs, TopMetal1 pairs 80 um apart), with wires estimated
+from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - IR drop, shift (98.9 mW)
+     - VDD 1.28%, VSS 1.26%
+     - 1.6%
+     - pass
+   * - IR drop, functional workload (73.1 mW)
+     - VDD 1.59%, VSS 1.70%
+     - 1.6%
+     - fail, listed as pending
+   * - Hold buffers
+     - 94 cells, 704 um2 of 1,845,372 um2 (0.038%)
+     - under 2%
+     - pass
+   * - Core domain, slow
+     - insertion 2.699 ns, skew 0.561 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - Shift groups 0 to 3, slow
+     - insertion 2.764, 2.378, 2.451 and 2.401 ns, skew at most 0.549 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - Core domain and shift groups, typical and fast
+     - insertion at most 1.812 ns, skew at most 0.330 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - SRAM lead, slow
+     - 0.695 to 1.172 ns over the 15 macro clock pins
+     - about 1.0 ns (aim 1.2 to 1.3 ns)
+     - marked
+
+The idle power check ran on an earlier run of the clock tree stage with
+the same RTL: 4.50 of 75.34 mW, 5.97% of full load, with 12,409 of 12,413 flops paired. With
+TopMetal1 pairs 40 um apart the functional drop fell to 1.07% (VDD) and
+0.73% (VSS), and the shift drop to 0.88%, but the routing cost is too high
+for now (see the power grid section of the plan).
+
+Checks seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - IR drop
+     - tap file with one tap per rail
+     - 0 north and 1 south taps per rail, VDD 13.6% and VSS 13.9% at 95.6 mW,
+       exit 1
+   * - Idle power
+     - idle activity replaced by the workload's
+     - idle at 100% of full load, exit 1
+   * - Idle power
+     - source names changed for the ``u_`` and ``g_lane`` units
+     - 27.7% of the flops paired, exit 1
+   * - Hold area
+     - hold repair with a 1.5 ns margin on a copy of ``cts.odb``
+     - 25,411 hold cells, 17.7% of the cell area, exit 1
+   * - Hold area
+     - ``floorplan.odb``, before any repair
+     - no cell named as a hold cell, exit 1
+   * - Clock tree
+     - ``place.odb``, ideal clocks and no tree
+     - insertion 31.2 ns, skew 30.6 ns, one clock net driving 1,171
+       register clock pins, exit 1
+
+Limits of these checks
+----------------------
+
+- Power and drop are computed at the typical corner only, and the clock tree
+  with one set of wire values at every corner, where sign-off uses maximum
+  wire values at the slow corner and minimum ones at the fast corner.
+- Logic that the bench activity does not name gets its activity by
+  probability from the paired flops, so glitches are not counted.
+- The shift activity is a model (half of the shift cycles at every flop), not
+  a trace of shift patterns.
+- Figures on databases before routing rest on wires estimated from
+  placement. The extraction path for routed databases has not yet been run.
