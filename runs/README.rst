@@ -4,8 +4,10 @@ Runs
 Each row is one run of the layout flow at full size. Timing is at the slow
 corner with 5% derates and 0.235 ns setup uncertainty, on ideal clocks before
 the clock tree, with wires estimated from placement. Hold is not repaired
-before the clock tree, so the hold column only shows where it starts. No run
-has reached routing yet, so overflow and DRC counts are not available. The
+before the clock tree, so the hold column only shows where it starts. From
+the ``l4-grt`` rows on, clocks are propagated through the built tree and
+timing is on global routes after repair, and overflow counts the gcell edges
+over capacity in the route check. No run has been routed in detail yet. The
 ``l4`` rows are at ``LANES`` = 4, the rows before them at eight lanes.
 
 .. list-table::
@@ -211,6 +213,46 @@ has reached routing yet, so overflow and DRC counts are not available. The
      - not run
      - 1.82
      - `Placed timing at four lanes <placement_lanes4.rst>`_
+   * - l4-grt-1
+     - commit 7f662df, 111,507 cells, shift groups balanced, 16 chains
+     - clock tree, global route failed on overflow
+     - 0.30 (clock tree)
+     - 0
+     - 0.10
+     - 93,622 edges (Metal5 via walls)
+     - 446,295 (trial detailed route, first pass)
+     - 1.85
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-grt-2
+     - commit a2637c1, 111,507 cells, rails joined to TopMetal1 only
+     - global route with repair, route check
+     - -1.66
+     - -171.3
+     - 0.13
+     - 9,290 edges (24,335 tracks)
+     - not run
+     - 1.85
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-grt-3
+     - as l4-grt-2, TopMetal1 pairs 40 um apart
+     - global route with repair, route check
+     - -8.78
+     - -10,820
+     - 0.00
+     - 16,989 edges (46,587 tracks)
+     - not run
+     - not read
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-grt-4
+     - commit 8bb12f3, as l4-grt-2
+     - global route with repair, route check
+     - -1.66
+     - -171.3
+     - 0.13
+     - 9,290 edges (24,335 tracks)
+     - not run
+     - 1.85
+     - reproduces l4-grt-2 exactly
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.
