@@ -88,7 +88,8 @@
       "+test=reset_both +seed=4",
       "+test=bist",
       "+test=backpressure +seed=5",
-      "+test=registers"
+      "+test=registers",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

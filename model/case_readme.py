@@ -78,6 +78,61 @@ The waits assume that a lane parses a 184-byte chunk in well under 1,000
 cycles. The rest of the case follows with the other streams interleaved.
 """
 
+SWEEPS = """\
+Code table sweeps
+-----------------
+
+The streams of ``tables`` take their codes from the tables in turn instead
+of at random. The MPEG-2 streams step through every macroblock type, skip
+runs of 0 to 34 and 41 macroblocks (every address increment code and the
+escape), every coded block pattern, motion code and DC size, and every
+entry of DCT table zero or one, with an escape at every seventh
+coefficient. The VC-1 streams step through the 120 codes of each DC table
+and every entry of the AC coding sets that their picture headers select,
+with escape modes 1, 2 and 3 in turn, and their bitplanes go through all
+seven modes. Each of these streams is free of faults, which the generator
+checks. Each block ends with an entry placed after an escape so that it
+lands on the last coefficient position, where a decoder that takes a
+longer run for it reports RUN.
+
+A decoder that takes a shorter run shows only where the run should have
+passed the end. Every MPEG-2 stream therefore goes on with two pictures one
+macroblock wide and 120 rows high, one for each DCT table. In every slice
+the first block ends with the next table entry placed one position further,
+so it gives RUN, and the other blocks are empty. These are the only error
+records of the case.
+
+Every table sits in each lane, so the case runs in four rounds. In each
+round the twelve streams go in three groups of four, and each group follows
+an idle gap of about 6,000 cycles in which the lanes drain. A group's
+streams are offered one chunk each in turn, so the first takes lane 0, the
+next lane 1 and so on, and each stays on its lane while its segments are
+outstanding. The order turns by one stream each round, so every stream is
+parsed by all four lanes, with other seeds each round.
+
+Report path cases
+-----------------
+
+``fairness`` is run with ``rpt_tready`` held low until it has been taken,
+so that its six error records and its first map records wait together at
+the report port. ``lone_error`` gives one error record and nothing after it
+on an otherwise idle block. Both enable their streams afresh, so their
+picture numbers start from 0 whatever ran before them. ``hops`` cuts 24
+one-row pictures of each stream into 96-byte chunks and interleaves the
+streams chunk by chunk, so that streams often change lanes.
+
+``crossbar`` is also run with ``rpt_tready`` held low. Stream 4 fills the
+report path with map records of bank 1, so that bank 1 stalls in a readout
+and lane 0 keeps a backlog. Streams 0 and 1 then load lanes 1 and 2, so the
+chunk that ends the slice of stream 5 goes to lane 3, whose clear request
+waits for bank 1. After a wait in which lanes 1 to 3 drain, the next
+picture start code of stream 5 goes to lane 1, whose close request also
+waits. The clear must reach bank 1 first, or the picture's map record shows
+the slice as damaged. The lane choices rest on the dispatcher rule that an
+idle stream takes the lane with the most free FIFO space, the lowest index
+on a tie.
+"""
+
 LIMITS = """\
 Limits
 ------
@@ -148,6 +203,6 @@ def write_readme(path, summaries):
                          "generated streams:\n\n".format(summary["bytes"]))
             for line in case.figures:
                 parts.append("- {}\n".format(line))
-    parts.append("\n" + LANE_REUSE + "\n" + LIMITS)
+    parts.append("\n" + LANE_REUSE + "\n" + SWEEPS + "\n" + LIMITS)
     with open(path, "w") as handle:
         handle.write("".join(parts))

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import mpeg2_cases, vc1_cases  # noqa: E402
+from model import mpeg2_cases, vc1_cases, vc1_sweep  # noqa: E402
 from model.records import ERROR_NAMES, MapRecord  # noqa: E402
 from model.sed_model import MPEG2, VC1, Chunk, run  # noqa: E402
 from model.transport import beats, interleave, lose_bytes, split, \
@@ -391,8 +391,176 @@ def errors_vc1_case():
     return case
 
 
+def tables_case():
+    case = Case("tables", "Every code of the MPEG-2 and VC-1 tables, "
+                "parsed by every lane")
+    delay_stream = STREAMS - 1
+    case.disabled[delay_stream] = MPEG2
+    case.notes[delay_stream] = "Disabled; its beats only carry idle gaps"
+    contents = [(MPEG2, mpeg2_cases.sweep_streams),
+                (VC1, vc1_sweep.sweep_streams)]
+    kinds = []
+    for standard, make in contents:
+        for number, (name, data) in enumerate(make()):
+            kinds.append((standard, make, number, name))
+
+    # Every MPEG-2 stream goes on with a RUN from every DCT table entry
+    for stream, (standard, make, number, name) in enumerate(kinds):
+        case.standards[stream] = standard
+        case.notes[stream] = name
+        if standard == MPEG2:
+            case.notes[stream] += ", then RUN from every DCT table entry"
+
+    # Four rounds, in which every group of four streams starts on empty
+    # lanes and its streams take lanes 0 to 3 in turn, rotated each round
+    lanes = 4
+    groups = [list(range(start, min(start + lanes, len(kinds))))
+              for start in range(0, len(kinds), lanes)]
+    for round_number in range(lanes):
+        for group in groups:
+            turn = round_number % len(group)
+            order = group[turn:] + group[:turn]
+            per_stream = {}
+            for stream in order:
+                standard, make, number, name = kinds[stream]
+                data = make(offset=20 * round_number)[number][1]
+                per_stream[stream] = split(stream, data)
+            check_clean(case, per_stream)
+            for stream in order:
+                if case.standards[stream] == MPEG2:
+                    for name, data in mpeg2_cases.overflow_streams(
+                            offset=20 * round_number + stream):
+                        per_stream[stream] += split(stream, data)
+            case.chunks += round_robin(per_stream, order)
+            case.chunks += delay_chunks(delay_stream, 6000)
+    return case
+
+
+def round_robin(per_stream, order):
+    """One chunk of each stream in turn, in the given order."""
+    queues = {stream: list(per_stream[stream]) for stream in order}
+    chunks = []
+    while any(queues.values()):
+        for stream in order:
+            if queues[stream]:
+                chunks.append(queues[stream].pop(0))
+    return chunks
+
+
+def check_clean(case, per_stream):
+    """A stream meant to be free of faults must give no error record."""
+    for stream, chunks in per_stream.items():
+        results, dropped = run(chunks, {stream: case.standards[stream]}, 0,
+                               {})
+        if results[stream].errors:
+            raise ValueError("case {}: stream {} ({}) gives {} error "
+                             "records".format(case.name, stream,
+                                              case.notes[stream],
+                                              len(results[stream].errors)))
+
+
+def lone_error_case():
+    case = Case("lone_error", "One error record with nothing after it, on a "
+                "stream enabled afresh")
+    stream = 3
+    source = mpeg2_cases.writer(80)
+    units = [source.picture_header(1), mpeg2_cases.Unit(0xB7, b"")]
+    case.chunks = split(stream, join(units))
+    case.disabled[stream] = MPEG2
+    case.standards[stream] = MPEG2
+    case.notes[stream] = ("A picture header before any sequence header "
+                          "(NO_SEQUENCE), then a sequence end")
+    return case
+
+
+def fairness_case():
+    case = Case("fairness", "Map records of two banks that wait together "
+                "at the report port")
+    for stream, seed in ((4, 81), (8, 82)):
+        source = mpeg2_cases.writer(seed, width=176, height=16, gop="I")
+        case.chunks += split(stream, join(source.stream(6)))
+        case.standards[stream] = MPEG2
+        case.disabled[stream] = MPEG2
+        case.notes[stream] = "Six one-row pictures of 11 macroblocks"
+    return case
+
+
+def hops_case():
+    case = Case("hops", "Many short pictures on every stream, so that "
+                "streams move between lanes while their map requests wait")
+    per_stream = {}
+    for stream in range(STREAMS):
+        source = mpeg2_cases.writer(90 + stream, width=176, height=16,
+                                    gop="IPP", coefficients_intra=2.0,
+                                    coefficients_inter=1.0)
+        per_stream[stream] = split(stream, join(source.stream(24)),
+                                   size=96)
+        case.standards[stream] = MPEG2
+        case.notes[stream] = "24 one-row pictures in 96-byte chunks"
+    case.chunks = interleave(per_stream, 7, longest_burst=1)
+    case.disabled = dict(case.standards)
+    return case
+
+
+def crossbar_case():
+    case = Case("crossbar", "A stream that changes lanes while its last map "
+                "request waits for a stalled bank")
+    target, blocker, first_filler, second_filler = 5, 4, 0, 1
+    delay_stream = STREAMS - 1
+    case.disabled[delay_stream] = MPEG2
+    case.notes[delay_stream] = "Disabled; its beats only carry idle gaps"
+    for stream in (target, blocker, first_filler, second_filler):
+        case.standards[stream] = MPEG2
+        case.disabled[stream] = MPEG2
+
+    # Target: its picture opens while bank 1 is free, and its slice ends
+    # and the next picture starts in chunks of their own
+    source = mpeg2_cases.writer(83, width=176, height=16, gop="I")
+    units = [source.sequence_header(), source.sequence_extension(),
+             source.group()]
+    units += source.picture(1)
+    units += source.picture(1)
+    units.append(mpeg2_cases.Unit(0xB7, b""))
+    data = join(units)
+    offsets = unit_offsets(units)
+    slice_start = offsets[[index for index, unit in enumerate(units)
+                           if unit.note == "slice"][0]]
+    second_picture = offsets[[index for index, unit in enumerate(units)
+                              if unit.code == 0][1]]
+    opening = split(target, data[:slice_start + 7])
+    ending = split(target, data[slice_start + 7:second_picture + 3])
+    closing = split(target, data[second_picture + 3:])
+
+    # Blocker: six pictures in bank 1 fill the report path, so bank 1
+    # stalls in a readout, and a seventh waits in the FIFO of its lane
+    source = mpeg2_cases.writer(84, width=176, height=16, gop="I")
+    blocking = split(blocker, join(source.stream(7)))
+
+    # Fillers: long pictures in bank 0 that keep two lanes busy
+    fillers = {}
+    for stream in (first_filler, second_filler):
+        source = mpeg2_cases.writer(85 + stream, width=720, height=32,
+                                    gop="I")
+        fillers[stream] = split(stream, join(source.stream(1)))
+
+    case.chunks = opening + delay_chunks(delay_stream, 3000)
+    case.chunks += blocking + delay_chunks(delay_stream, 3000)
+    case.chunks += fillers[first_filler][:2] + fillers[second_filler][:2]
+    case.chunks += ending + delay_chunks(delay_stream, 6000)
+    case.chunks += closing
+    case.chunks += fillers[first_filler][2:] + fillers[second_filler][2:]
+    case.notes[target] = ("Picture opened on lane 0, its slice ended on "
+                          "lane 3 and the next picture started on lane 1 "
+                          "while bank 1 is stalled")
+    case.notes[blocker] = "Seven one-row pictures that stall bank 1"
+    case.notes[first_filler] = "A long picture, begun on lane 1"
+    case.notes[second_filler] = "A long picture, begun on lane 2"
+    return case
+
+
 BUILDERS = [small_case, errors_mpeg2_case, errors_vc1_case, ordering_case,
-            workload_case]
+            workload_case, tables_case, lone_error_case, fairness_case,
+            hops_case, crossbar_case]
 
 
 def main():

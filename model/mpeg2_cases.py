@@ -147,3 +147,54 @@ def truncated_header(seed):
     units += source.picture(1)
     units.append(Unit(SEQUENCE_END, b""))
     return units
+
+
+def sweep_streams(offset=0):
+    """Streams that step through every code of the MPEG-2 tables, and the
+    picture and motion types that use them."""
+    seed = 301 + offset
+    wide = dict(width=720, height=32, sweep=True, escape_share=0.0)
+    tall = dict(width=16, height=2816, coefficients_intra=1.0,
+                coefficients_inter=1.0)
+    return [
+        ("Table zero with frame and field motion in frame pictures",
+         join(writer(seed, gop="IPBBPBB", frame_pred_frame_dct=0,
+                     **dict(wide, width=1440)).stream(7))),
+        ("Table one, dual prime, concealment vectors, DC precision 11",
+         join(writer(seed + 1, gop="IPP", frame_pred_frame_dct=0,
+                     intra_vlc_format=1, alternate_scan=1, q_scale_type=1,
+                     intra_dc_precision=3, concealment_motion_vectors=1,
+                     load_matrices=True, user_data=True, **wide)
+              .stream(4))),
+        ("Field pictures with 16x8 and dual prime motion",
+         join(writer(seed + 2, gop="IPP", progressive_sequence=0,
+                     field_pictures=True, **dict(wide, height=64))
+              .stream(2))),
+        ("Field pictures with B pictures",
+         join(writer(seed + 3, gop="IPB", progressive_sequence=0,
+                     field_pictures=True, slices_per_row=3, **wide)
+              .stream(3))),
+        ("4:2:2 with its coded block pattern extension",
+         join(writer(seed + 4, gop="IPB", chroma_format=2,
+                     profile_level=0x82, frame_pred_frame_dct=0,
+                     **dict(wide, height=16)).stream(3))),
+        ("4:4:4 with its coded block pattern extension",
+         join(writer(seed + 5, gop="IPB", chroma_format=3,
+                     profile_level=0x82, intra_vlc_format=1,
+                     **dict(wide, height=16)).stream(3))),
+        ("Slice vertical position extension in a 2,816-line picture",
+         join(writer(seed + 6, gop="IP", **tall).stream(2))),
+    ]
+
+
+def overflow_streams(offset=0):
+    """Pictures one macroblock wide whose every slice ends with a table
+    entry that takes the coefficient index to 64, so that each entry of
+    both DCT tables gives one RUN record."""
+    tall = dict(width=16, height=1920, gop="I", sweep=True, overflow=True)
+    return [
+        ("RUN from every entry of DCT table zero",
+         join(writer(311 + offset, **tall).stream(1))),
+        ("RUN from every entry of DCT table one",
+         join(writer(312 + offset, intra_vlc_format=1, **tall).stream(1))),
+    ]

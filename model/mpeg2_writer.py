@@ -18,6 +18,19 @@ FRAME = 3
 TOP_FIELD = 1
 BOTTOM_FIELD = 2
 
+# Macroblock kinds and skip runs that a sweep steps through
+SWEEP_KINDS = {
+    1: ["intra", "intra_quant"],
+    2: ["forward_coded", "nomc_coded", "forward", "forward_coded_quant",
+        "nomc_coded_quant", "intra", "intra_quant"],
+    3: ["interpolated_coded", "interpolated", "forward_coded", "forward",
+        "backward_coded", "backward", "interpolated_coded_quant",
+        "forward_coded_quant", "backward_coded_quant", "intra",
+        "intra_quant"],
+}
+SWEEP_SKIPS = list(range(33)) + [33, 34, 41]
+SWEEP_MOTION = list(range(-16, 17))
+
 MACROBLOCK_FAULTS = ("vlc", "run", "level", "motion_vector", "dc_size",
                      "cbp_zero", "quant_zero", "motion_type", "truncate",
                      "address_beyond", "skip_in_intra")
@@ -50,6 +63,8 @@ class Mpeg2Config:
     load_matrices: bool = False
     stuffing_bytes: int = 0
     user_data: bool = False
+    sweep: bool = False
+    overflow: bool = False
 
     def mb_width(self):
         return (self.width + 15) // 16
@@ -78,10 +93,22 @@ class Mpeg2Writer:
         self.codes = 0
         self.code_bits = 0
         self.escapes = 0
+        # Start the pattern sweep at a place of the seed's own, so that
+        # streams with few coded macroblocks cover different patterns
+        self.positions = {"cbp": seed * 17}
+        self.skips_left = []
+        self.overflow_pending = False
         self.picture_index = 0
         self.temporal_reference = 0
 
     # Headers
+
+    def cycle(self, name, values, advance=True):
+        """Step through values in order, one call after another."""
+        position = self.positions.get(name, 0)
+        if advance:
+            self.positions[name] = position + 1
+        return values[position % len(values)]
 
     def sequence_header(self, overrides=None):
         values = dict(
@@ -265,6 +292,9 @@ class Mpeg2Writer:
         quantiser = config.quantiser
         if fault and fault.kind == "slice_quant_zero":
             quantiser = 0
+        tall = config.height > 2800
+        if tall:
+            writer.put_field(row >> 7, 3)
         writer.put_field(quantiser, 5)
         if self.random.random() < 0.1:
             writer.put(1, 1)
@@ -314,7 +344,7 @@ class Mpeg2Writer:
         self.code_bits += writer.code_bits
         self.escapes += writer.escapes
         payload = writer.to_bytes() + bytes(self.config.stuffing_bytes)
-        slice_code = row + 1
+        slice_code = (row & 0x7F) + 1 if tall else row + 1
         if fault and fault.kind == "slice_position":
             slice_code = fault.value
         return Unit(slice_code, payload, "slice")
@@ -334,6 +364,8 @@ class Mpeg2Writer:
     def macroblock_plan(self, picture, count):
         """Choose the macroblock kinds of one slice."""
         coding_type = picture["coding_type"]
+        if self.config.sweep:
+            return self.sweep_plan(coding_type, count)
         plan = []
         for index in range(count):
             edge = index in (0, count - 1)
@@ -384,6 +416,27 @@ class Mpeg2Writer:
             plan.append(kind)
         return plan
 
+    def sweep_plan(self, coding_type, count):
+        """Every macroblock kind in turn, with skip runs of every length
+        between them, so that each address increment code appears. The
+        longest run still to place that fits comes first."""
+        plan = []
+        while len(plan) < count:
+            kind = self.cycle(("kind", coding_type), SWEEP_KINDS[coding_type])
+            plan.append(kind)
+            room = count - 1 - len(plan)
+            if coding_type == 1 or room <= 0:
+                continue
+            if coding_type == 3 and kind.startswith("intra"):
+                continue
+            if not self.skips_left:
+                self.skips_left = list(SWEEP_SKIPS)
+            fitting = [run for run in self.skips_left if run <= room]
+            if fitting:
+                self.skips_left.remove(max(fitting))
+                plan += ["skip"] * max(fitting)
+        return plan
+
     def macroblock_flags(self, coding_type, kind):
         flags = {
             "intra": tables.INTRA,
@@ -408,6 +461,12 @@ class Mpeg2Writer:
                  3: tables.MACROBLOCK_TYPE_B}[coding_type]
         return flags, table.encode(flags)
 
+    def choose(self, name, values):
+        """A random value, or the next one in turn in a sweep."""
+        if self.config.sweep:
+            return self.cycle(name, sorted(set(values)))
+        return self.random.choice(values)
+
     def put_increment(self, writer, increment):
         while increment > 33:
             writer.put_code(tables.ADDRESS_INCREMENT.encode("escape"))
@@ -416,6 +475,7 @@ class Mpeg2Writer:
 
     def macroblock(self, writer, picture, increment, kind, state, fault):
         config = self.config
+        self.overflow_pending = True
         structure = picture["structure"]
         self.put_increment(writer, increment)
         flags, type_code = self.macroblock_flags(picture["coding_type"], kind)
@@ -434,7 +494,8 @@ class Mpeg2Writer:
                 if picture["dual_prime"] and not flags & tables.BACKWARD \
                         and flags & tables.FORWARD:
                     choices.append(3)
-                motion_type = self.random.choice(choices)
+                motion_type = self.choose(("frame motion", len(choices)),
+                                          choices)
                 if fault and fault.kind == "motion_type":
                     motion_type = 0
                 writer.put_field(motion_type, 2)
@@ -447,7 +508,8 @@ class Mpeg2Writer:
                 choices = [1, 1, 1, 2]
                 if picture["dual_prime"] and not flags & tables.BACKWARD:
                     choices.append(3)
-                motion_type = self.random.choice(choices)
+                motion_type = self.choose(("field motion", len(choices)),
+                                          choices)
                 if fault and fault.kind == "motion_type":
                     motion_type = 0
                 writer.put_field(motion_type, 2)
@@ -514,6 +576,10 @@ class Mpeg2Writer:
                     return
 
     def pattern(self, blocks):
+        if self.config.sweep:
+            cbp = self.cycle("cbp", list(range(1, 64)))
+            extra = self.random.getrandbits(blocks - 6) if blocks > 6 else 0
+            return cbp << (blocks - 6) | extra
         while True:
             pattern = 0
             for block in range(blocks):
@@ -532,8 +598,11 @@ class Mpeg2Writer:
             if size:
                 writer.put_field(scale - 1, size)
             return
-        magnitude = min(16, int(self.random.expovariate(0.45)))
-        code = magnitude if self.random.random() < 0.5 else -magnitude
+        if self.config.sweep:
+            code = self.cycle("motion", SWEEP_MOTION)
+        else:
+            magnitude = min(16, int(self.random.expovariate(0.45)))
+            code = magnitude if self.random.random() < 0.5 else -magnitude
         writer.put_code(tables.MOTION_CODE.encode(code))
         if size and code:
             residual = self.random.randrange(scale)
@@ -547,6 +616,9 @@ class Mpeg2Writer:
         if intra:
             size = min(8 + config.intra_dc_precision,
                        max(0, int(self.random.gauss(4, 1.5))))
+            if config.sweep:
+                size = self.cycle(("dc size", chroma), list(range(
+                    9 + config.intra_dc_precision)))
             if fault and fault.kind == "dc_size":
                 size = 9 + config.intra_dc_precision
             size_table = tables.DC_SIZE_CHROMA if chroma else tables.DC_SIZE_LUMA
@@ -559,6 +631,9 @@ class Mpeg2Writer:
                 return
             if config.intra_vlc_format:
                 table = tables.COEFFICIENTS_ONE
+        if config.sweep and not fault:
+            self.sweep_block(writer, table, intra)
+            return
         mean = config.coefficients_intra if intra else config.coefficients_inter
         index = 1 if intra else 0
         first = not intra
@@ -601,6 +676,54 @@ class Mpeg2Writer:
         if injected:
             writer.put_code("10")
             return
+        writer.put_code("10" if table is tables.COEFFICIENTS_ZERO else "0110")
+
+    def sweep_block(self, writer, table, intra):
+        """Coefficients taken in turn from every entry of the table, with an
+        escape now and then. The block ends with another entry placed so
+        that it lands on position 63, where a decoder that takes a longer
+        run for it reports RUN."""
+        entries = sorted(value for value in table.by_value
+                         if isinstance(value, tuple))
+        name = ("coefficients", id(table))
+        index = 1 if intra else 0
+        first = not intra
+        overflow = self.config.overflow and self.overflow_pending
+        self.overflow_pending = False
+        if self.config.overflow and not overflow:
+            writer.put_code("10" if table is tables.COEFFICIENTS_ZERO
+                            else "0110")
+            return
+        for number in range(0 if overflow else 6):
+            run, level = self.cycle(name, entries, advance=False)
+            if number % 7 == 6:
+                run, level = self.random.randrange(8), self.random.randrange(
+                    41, 2048)
+            elif index + run > 63:
+                break
+            else:
+                self.cycle(name, entries)
+            if index + run > 63:
+                break
+            sign = self.random.getrandbits(1)
+            self.put_coefficient(writer, table, run, -level if sign else level,
+                                 first)
+            first = False
+            index += run + 1
+
+        # Jump with an escape to the place that puts the last entry on 63,
+        # or on 64 in the first block of a macroblock of an overflow sweep,
+        # which then gives RUN while the other blocks are free of faults
+        run, level = self.cycle(("last", id(table)), entries, advance=False)
+        jump = 62 - run - index + int(overflow)
+        if jump >= -1:
+            self.cycle(("last", id(table)), entries)
+            if jump >= 0:
+                self.put_escape(writer, jump, 1 + self.random.randrange(40))
+                first = False
+            sign = self.random.getrandbits(1)
+            self.put_coefficient(writer, table, run, -level if sign else level,
+                                 first)
         writer.put_code("10" if table is tables.COEFFICIENTS_ZERO else "0110")
 
     def put_coefficient(self, writer, table, run, level, first):

@@ -1,11 +1,16 @@
 """VC-1 streams of the test cases"""
 
+from model import vc1_tables
 from model.bitstream import BitWriter
 from model.units import Unit, join, unit_offsets
 from model.vc1_writer import END_OF_SEQUENCE, FIELD, FRAME, SLICE, \
     Vc1Config, Vc1Fault, Vc1Writer
 
 SMALL = dict(width=176, height=64, gop="IPB")
+
+# P and B pictures whose first rows are always parsed
+PARSED_PB = dict(pb_raw_planes=1.0, p_mv_modes=["1mv", "1mv_half",
+                                                "bilinear"])
 
 
 def writer(seed, **settings):
@@ -15,6 +20,7 @@ def writer(seed, **settings):
 
 
 def clean_stream(seed, pictures=4, **settings):
+    settings = dict(PARSED_PB, **settings)
     return join(writer(seed, **settings).stream(pictures))
 
 
@@ -22,7 +28,7 @@ def workload_stream(seed, width, height, pictures=9):
     source = writer(seed, width=width, height=height, gop="IPBBPBB",
                     rows_per_slice=1 + seed % 2, coefficients=7.0,
                     skipped_row_bits=420, overlap=seed % 3 == 0,
-                    pqindex=6 + seed % 4)
+                    pqindex=6 + seed % 4, pb_skip=0.38, pb_coefficients=1.1)
     data = join(source.stream(pictures))
     return data, (source.codes, source.code_bits, source.escapes)
 
@@ -109,6 +115,32 @@ def error_streams():
     add("Repeated picture header in slices", writer(
         101, rows_per_slice=2, repeat_header=True, overlap=1, pqindex=5,
         gop="IP").stream(2))
+    if vc1_tables.PB_FIRST_ROW:
+        streams += first_row_streams()
+    return streams
+
+
+def first_row_streams():
+    """Faults in the first-row macroblock layer of P and B pictures."""
+    streams = []
+
+    def add(name, kind, fault, value=0, **settings):
+        values = dict(PARSED_PB, gop=kind, height=32, vstransform=1,
+                      dquant=1, dquant_profiles=["all"], pqindex=10)
+        values.update(settings)
+        units = with_fault(140 + len(streams), fault, picture=0,
+                           slice_index=1, macroblock=4, value=value,
+                           pictures=1, **values)
+        streams.append((name, join(units), None, []))
+
+    add("RUN past a 4x4 subblock in a P first row", "P", "subblock_run", 3)
+    add("RUN past an 8x4 half in a B first row", "B", "subblock_run", 1)
+    add("RUN past an 8x8 inter block in a P first row", "P", "subblock_run",
+        0, vstransform=0)
+    add("LEVEL 0 in an intra macroblock of a B first row", "B", "level")
+    add("QUANT from ABSMQ 0 in a P first row", "P", "absmq_zero")
+    add("TRUNCATED inside a P first row", "P", "truncate")
+    add("VLC from an escape code in a B first row", "B", "escape_twice")
     return streams
 
 
@@ -153,7 +185,13 @@ def frame_with_empty_first_slice(source, kind):
     picture = dict(height=source.config.mb_height(), kind=kind, second=False)
     bits = BitWriter()
     source.frame_header(bits, kind, picture)
-    bits.align_one_zero()
+
+    # A stop bit after a header that ends on a byte boundary would make a
+    # full byte, which reads as a first slice of 8 bits
+    if vc1_tables.PB_FIRST_ROW and bits.position() % 8 == 0:
+        bits.align_zero()
+    else:
+        bits.align_one_zero()
     units = [Unit(FRAME, source.finish(bits), "frame")]
     for row in range(picture["height"]):
         bits = BitWriter()
@@ -252,4 +290,11 @@ def rule_streams():
     add("HEADER_VALUE FRAMERATENR and FRAMERATEDR in one record",
         sequence_fault(133, sequence=dict(frame_rate_nr=0, frame_rate_dr=0),
                        display_extension=1))
+    if vc1_tables.PB_FIRST_ROW:
+        add("Clean P and B first rows with every transform signal",
+            writer(134, gop="IPBPB", vstransform=1, dquant=1, extended_mv=1,
+                   pqindex=4, rows_per_slice=2, **PARSED_PB).stream(4))
+        add("Clean P and B first rows, mixed and coded planes left out",
+            writer(135, gop="PPBB", vstransform=1, pb_raw_planes=0.5,
+                   p_mv_modes=["mixed", "1mv"]).stream(4))
     return streams

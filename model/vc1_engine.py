@@ -31,6 +31,11 @@ NORM2_WAIT = 3
 NORM6_WAIT = 13
 SKIP_BITS_WAIT = 24
 FIRST_SLICE_WAIT = 8
+MVDATA_WAIT = 15
+CBPCY_P_WAIT = 14
+TTMB_WAIT = 12
+TTBLK_WAIT = 5
+SUBBLKPAT_WAIT = 6
 
 # Bits that must be left in the unit for a failed code match to be VLC
 CBPCY_LONGEST = 13
@@ -399,6 +404,7 @@ class Vc1Engine(EngineBase):
 
     def frame_header(self, reader, picture, repeated):
         sequence, entry = self.sequence, self.entry
+        picture["mb_layer"] = False
         if repeated and sequence["interlace"]:
             fcm = reader.code(tables.FRAME_CODING_MODE)
             if fcm != picture["fcm"]:
@@ -489,7 +495,7 @@ class Vc1Engine(EngineBase):
         width, height = picture["width"], picture["height"]
         picture.update(acpred_raw=False, overflags_raw=False, condover=0,
                        fieldtx_raw=False, dquantfrm=0, dqprofile=None,
-                       bilevel=0, altpquant=pquant)
+                       bilevel=0, altpquant=pquant, mb_layer=False)
         interlaced_frame = picture["fcm"] == "frame"
         field_picture = picture["fcm"] == "field"
 
@@ -515,18 +521,24 @@ class Vc1Engine(EngineBase):
             self.b_part(reader, picture, interlaced_frame, field_picture)
         if entry["dquant"]:
             self.vopdquant(reader, picture)
+        picture["ttmbf"], picture["ttfrm"] = 1, 0
         if entry["vstransform"]:
             reader.group(3)
-            if reader.take(1):
-                reader.take(2)
+            picture["ttmbf"] = reader.take(1)
+            if picture["ttmbf"]:
+                picture["ttfrm"] = reader.take(2)
         picture["transacfrm"] = reader.code(tables.TRANSACFRM)
         picture["transdctab"] = reader.field(1)
+        picture["mb_layer"] = tables.PB_FIRST_ROW and \
+            picture["fcm"] == "progressive" and picture["mb_layer"]
 
     def motion_ranges(self, reader, read_dmvrange):
+        mvrange = 0
         if self.entry["extended_mv"]:
-            reader.unary(0, 3)
+            mvrange = reader.unary(0, 3)
         if read_dmvrange and self.entry["extended_dmv"]:
             reader.unary(0, 3)
+        return mvrange
 
     def p_part(self, reader, picture, interlaced_frame, field_picture):
         sequence = self.sequence
@@ -537,7 +549,8 @@ class Vc1Engine(EngineBase):
             references = reader.field(1)
             if references == 0:
                 reader.field(1)
-        self.motion_ranges(reader, sequence["interlace"])
+        picture["mvrange"] = self.motion_ranges(reader,
+                                                sequence["interlace"])
         if interlaced_frame:
             four_mv = reader.field(1)
             if reader.field(1):
@@ -570,12 +583,16 @@ class Vc1Engine(EngineBase):
             if mode == "mixed":
                 reader.take(2)
             return
+        picture["mixed"] = mode == "mixed"
+        picture["halfpel"] = mode in ("1mv_half", "bilinear")
+        picture["mvtype_raw"] = False
         if mode == "mixed":
-            self.bitplane(reader, width, height)
-        self.bitplane(reader, width, height)
+            picture["mvtype_raw"] = self.bitplane(reader, width, height)
+        picture["skip_raw"] = self.bitplane(reader, width, height)
+        picture["mb_layer"] = picture["skip_raw"] and mode != "mixed"
         reader.group(4)
-        reader.take(2)
-        reader.take(2)
+        picture["mvtab"] = reader.take(2)
+        picture["cbptab"] = reader.take(2)
 
     def b_part(self, reader, picture, interlaced_frame, field_picture):
         width, height = picture["width"], picture["height"]
@@ -602,13 +619,14 @@ class Vc1Engine(EngineBase):
             if mode == "mixed":
                 reader.take(2)
             return
-        self.motion_ranges(reader, False)
-        reader.field(1)
-        self.bitplane(reader, width, height)
-        self.bitplane(reader, width, height)
+        picture["mvrange"] = self.motion_ranges(reader, False)
+        picture["halfpel"] = reader.field(1) == 0
+        picture["direct_raw"] = self.bitplane(reader, width, height)
+        picture["skip_raw"] = self.bitplane(reader, width, height)
+        picture["mb_layer"] = picture["direct_raw"] and picture["skip_raw"]
         reader.group(4)
-        reader.take(2)
-        reader.take(2)
+        picture["mvtab"] = reader.take(2)
+        picture["cbptab"] = reader.take(2)
 
     def vopdquant(self, reader, picture):
         if self.entry["dquant"] == 2:
@@ -779,6 +797,18 @@ class Vc1Engine(EngineBase):
                 info["finished"] = column + 1
             self.finish_first_row(info)
             reader.address = row * width + width
+        elif picture["mb_layer"]:
+            info["parsing"] = True
+            state = dict(level_size=None, run_size=None)
+            for column in range(width):
+                reader.address = row * width + column
+                if picture["type"] == "P":
+                    self.p_macroblock(reader, picture, state, row, column)
+                else:
+                    self.b_macroblock(reader, picture, state, row, column)
+                info["finished"] = column + 1
+            self.finish_first_row(info)
+            reader.address = row * width + width
         else:
             reader.address = row * width
         raise Skip()
@@ -818,6 +848,134 @@ class Vc1Engine(EngineBase):
             if coded[block]:
                 self.coefficients(reader, picture, chroma, state)
         return coded
+
+    # P and B macroblock layer
+
+    def p_macroblock(self, reader, picture, state, row, column):
+        if reader.field(1):
+            return
+        intra, more = self.mvdata(reader, picture)
+        self.macroblock_rest(reader, picture, state, row, column, intra, more)
+
+    def b_macroblock(self, reader, picture, state, row, column):
+        reader.group(2)
+        direct = reader.take(1)
+        skipped = reader.take(1)
+        intra, more, mode = False, False, None
+        if not direct:
+            if not skipped:
+                intra, more = self.mvdata(reader, picture)
+            if skipped or not intra:
+                mode = reader.code(tables.BMVTYPE)
+        if skipped:
+            return
+        if direct:
+            pattern = self.cbpcy_p(reader, picture)
+            self.mquant(reader, picture, row, column)
+            coded = [(pattern >> (5 - block)) & 1 for block in range(6)]
+            self.inter_blocks(reader, picture, state, coded)
+            return
+
+        # Take the second vector of an interpolated macroblock
+        if mode == 2 and more:
+            intra, more = self.mvdata(reader, picture)
+            if not more:
+                return
+        self.macroblock_rest(reader, picture, state, row, column, intra, more)
+
+    def macroblock_rest(self, reader, picture, state, row, column, intra,
+                        more):
+        """The part of a P or B macroblock that follows its vectors."""
+        if not more:
+            if intra:
+                mquant = self.mquant(reader, picture, row, column)
+                reader.field(1)
+                for block in range(6):
+                    self.intra_block(reader, picture, state, block, 0, mquant)
+            return
+        if intra:
+            reader.field(1)
+        pattern = self.cbpcy_p(reader, picture)
+        mquant = self.mquant(reader, picture, row, column)
+        coded = [(pattern >> (5 - block)) & 1 for block in range(6)]
+        if not intra:
+            self.inter_blocks(reader, picture, state, coded)
+            return
+        for block in range(6):
+            self.intra_block(reader, picture, state, block, coded[block],
+                             mquant)
+
+    def mvdata(self, reader, picture):
+        """Read MVDATA with its extra bits; return (intra, more)."""
+        table = tables.MVDATA[picture["mvtab"]]
+        symbol = reader.code(table, MVDATA_WAIT)
+        index, more = tables.mvdata_value(symbol)
+        if index == tables.MV_INTRA:
+            return True, more
+        halfpel = int(picture["halfpel"])
+        if index == tables.MV_ESCAPE:
+            bits_x, bits_y = tables.MV_RANGE_BITS[picture["mvrange"]]
+            reader.field(bits_x + bits_y - 2 * halfpel)
+            return False, more
+        sizes = [tables.MV_SIZES[part] - (halfpel and part == 5)
+                 for part in (index % 6, index // 6)]
+        reader.field(sum(sizes))
+        return False, more
+
+    def cbpcy_p(self, reader, picture):
+        return reader.code(tables.CBPCY_P[picture["cbptab"]], CBPCY_P_WAIT)
+
+    def inter_blocks(self, reader, picture, state, coded):
+        transform = dict(first=True, level=True, frame=bool(picture["ttmbf"]),
+                         table=tables.transform_table(picture["pquant"]))
+        if transform["frame"]:
+            transform["kind"], transform["halves"] = \
+                tables.TTFRM_TYPES[picture["ttfrm"]]
+        else:
+            transform["kind"], transform["halves"], transform["level"] = \
+                reader.code(tables.TTMB[transform["table"]], TTMB_WAIT)
+        for block in range(6):
+            if coded[block]:
+                self.inter_block(reader, picture, state, transform)
+
+    def inter_block(self, reader, picture, state, transform):
+        number = transform["table"]
+        kind, halves = transform["kind"], transform["halves"]
+        first = transform["first"]
+        transform["first"] = False
+        if not transform["frame"] and not first and not transform["level"]:
+            kind, halves = reader.code(tables.TTBLK[number], TTBLK_WAIT)
+        if kind in ("8x4", "4x8") and (transform["frame"] or (
+                transform["level"] and not first)):
+            halves = reader.code(tables.SUBBLKPAT_HALVES)
+        if kind == "4x4":
+            subblocks = reader.code(tables.SUBBLKPAT[number], SUBBLKPAT_WAIT)
+            present = [(subblocks >> (3 - part)) & 1 for part in range(4)]
+        elif kind == "8x8":
+            present = [1]
+        else:
+            present = [(halves >> 1) & 1, halves & 1]
+        index = self.inter_set(picture)
+        for part in present:
+            if part:
+                self.coefficients(reader, picture, None, state,
+                                  index=index, start=0,
+                                  limit=tables.SUBBLOCK_LIMITS[kind])
+
+    def intra_block(self, reader, picture, state, block, coded, mquant):
+        chroma = block >= 4
+        self.dc(reader, picture, chroma, mquant)
+        if coded:
+            index = self.inter_set(picture) if chroma else [
+                tables.HIGH_RATE_INTRA if picture["pqindex"] <= 8
+                else tables.LOW_MOTION_INTRA, tables.HIGH_MOTION_INTRA,
+                tables.MID_RATE_INTRA][picture["transacfrm"]]
+            self.coefficients(reader, picture, chroma, state, index=index)
+
+    def inter_set(self, picture):
+        return [tables.HIGH_RATE_INTER if picture["pqindex"] <= 8
+                else tables.LOW_MOTION_INTER, tables.HIGH_MOTION_INTER,
+                tables.MID_RATE_INTER][picture["transacfrm"]]
 
     def mquant(self, reader, picture, row, column):
         pquant = picture["pquant"]
@@ -884,10 +1042,12 @@ class Vc1Engine(EngineBase):
         reader.take(1)
         return value
 
-    def coefficients(self, reader, picture, chroma, state):
-        index = self.coding_set(picture, chroma)
+    def coefficients(self, reader, picture, chroma, state, index=None,
+                     start=1, limit=63):
+        if index is None:
+            index = self.coding_set(picture, chroma)
         table = tables.AC_TABLES[index]
-        position = 1
+        position = start
         while True:
             value = self.ac_code(reader, table)
             if value == "escape":
@@ -895,7 +1055,7 @@ class Vc1Engine(EngineBase):
             else:
                 last, run, level = value
             position += run
-            if position > 63:
+            if position > limit:
                 raise Fault("RUN", reader.address)
             position += 1
             if last:

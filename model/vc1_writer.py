@@ -34,6 +34,12 @@ def _invalid_code(table):
 
 
 INVALID_NORM6 = _invalid_code(tables.NORM6) + "0" * 13
+MV_MODES_HIGH_RATE = ["1mv", "mixed", "1mv_half", "intensity", "bilinear"]
+MV_MODES_LOW_RATE = ["bilinear", "1mv", "1mv_half", "intensity", "mixed"]
+MV_MODES2_HIGH_RATE = ["1mv", "mixed", "1mv_half", "bilinear"]
+MV_MODES2_LOW_RATE = ["bilinear", "1mv", "1mv_half", "mixed"]
+MVMODE_CODES = ["1", "01", "001", "0001", "0000"]
+MVMODE2_CODES = ["1", "01", "001", "000"]
 BITPLANE_MODES = ["raw", "norm2", "diff2", "norm6", "diff6", "rowskip",
                   "colskip"]
 
@@ -87,6 +93,13 @@ class Vc1Config:
     mixed_mv: bool = True
     skipped_row_bits: int = 160
     repeat_header: bool = False
+    pb_raw_planes: float = 0.8
+    p_mv_modes: list = field(default_factory=lambda: [
+        "1mv", "1mv", "1mv_half", "bilinear", "mixed"])
+    pb_skip: float = 0.2
+    pb_intra: float = 0.05
+    pb_direct: float = 0.25
+    pb_coefficients: float = 3.0
 
     def mb_width(self):
         return (self.width + 15) // 16
@@ -349,7 +362,8 @@ class Vc1Writer:
             and not config.field_pictures
         picture.update(acpred_raw=False, overflags_raw=False, condover=0,
                        fieldtx_raw=False, dquantfrm=0, dqprofile=None,
-                       altpquant=pquant, bilevel=0, edges=0)
+                       altpquant=pquant, bilevel=0, edges=0, mb_layer=False,
+                       ttmbf=1, ttfrm=0)
         picture["type"] = picture_type
         if picture_type in ("I", "BI"):
             if fault and fault.kind == "bitplane_cut":
@@ -383,7 +397,16 @@ class Vc1Writer:
             self.b_part(writer, picture, interlaced_frame, width, height)
         if config.dquant:
             self.vopdquant(writer, picture)
-        if config.vstransform:
+        if config.vstransform and picture.get("parsed_header"):
+            ttmbf = self.random.getrandbits(1)
+            if fault and fault.kind == "subblock_run":
+                ttmbf = 0
+            writer.put(ttmbf, 1)
+            picture["ttmbf"] = ttmbf
+            if ttmbf:
+                picture["ttfrm"] = self.random.getrandbits(2)
+                writer.put(picture["ttfrm"], 2)
+        elif config.vstransform:
             writer.put(1, 1)
             writer.put(self.random.getrandbits(2), 2)
         self.transform_tables(writer, picture, False)
@@ -403,6 +426,10 @@ class Vc1Writer:
     def p_part(self, writer, picture, interlaced_frame, width, height):
         config = self.config
         pquant = self.pquant()
+        if tables.PB_FIRST_ROW and not interlaced_frame and \
+                not config.field_pictures:
+            self.parsed_part(writer, picture, width, height)
+            return
         if config.field_pictures:
             writer.put(1, 1)
         if config.extended_mv:
@@ -435,6 +462,10 @@ class Vc1Writer:
     def b_part(self, writer, picture, interlaced_frame, width, height):
         config = self.config
         pquant = self.pquant()
+        if tables.PB_FIRST_ROW and not interlaced_frame and \
+                not config.field_pictures:
+            self.parsed_part(writer, picture, width, height)
+            return
         if interlaced_frame:
             self.bfraction(writer, None)
             if config.extended_mv:
@@ -460,6 +491,47 @@ class Vc1Writer:
         self.bitplane(writer, width, height)
         writer.put(self.random.getrandbits(2), 2)
         writer.put(self.random.getrandbits(2), 2)
+
+    def parsed_part(self, writer, picture, width, height):
+        """Progressive P or B part whose first rows carry real syntax."""
+        config = self.config
+        pquant = self.pquant()
+        rand = self.random
+        picture["parsed_header"] = True
+        picture["mvrange"] = 0
+        if config.extended_mv:
+            picture["mvrange"] = rand.randrange(4)
+            writer.put_code(["0", "10", "110", "111"][picture["mvrange"]])
+        raw = rand.random() < config.pb_raw_planes
+        if picture["type"] == "P":
+            mode = rand.choice(config.p_mv_modes)
+            table = MV_MODES_HIGH_RATE if pquant <= 12 else MV_MODES_LOW_RATE
+            intensity = rand.random() < 0.2
+            if intensity:
+                writer.put_code(MVMODE_CODES[table.index("intensity")])
+                table = MV_MODES2_HIGH_RATE if pquant <= 12 \
+                    else MV_MODES2_LOW_RATE
+                writer.put_code(MVMODE2_CODES[table.index(mode)])
+            else:
+                writer.put_code(MVMODE_CODES[table.index(mode)])
+            if intensity:
+                writer.put(rand.getrandbits(12), 12)
+            picture["mixed"] = mode == "mixed"
+            picture["halfpel"] = mode in ("1mv_half", "bilinear")
+            planes = ["mvtype", "skip"] if picture["mixed"] else ["skip"]
+        else:
+            picture["halfpel"] = rand.random() < 0.3
+            writer.put(0 if picture["halfpel"] else 1, 1)
+            planes = ["direct", "skip"]
+        for plane in planes:
+            picture[plane + "_raw"] = self.bitplane(
+                writer, width, height, "raw" if raw else None)
+        picture["mb_layer"] = not picture.get("mixed") and all(
+            picture[plane + "_raw"] for plane in planes)
+        picture["mvtab"] = rand.getrandbits(2)
+        picture["cbptab"] = rand.getrandbits(2)
+        writer.put(picture["mvtab"], 2)
+        writer.put(picture["cbptab"], 2)
 
     def vopdquant(self, writer, picture):
         pquant = self.pquant()
@@ -522,6 +594,22 @@ class Vc1Writer:
                 if mb_fault:
                     return
             rows -= 1
+        elif picture["mb_layer"]:
+            state = dict(first_escape=True, dquantfrm=picture["dquantfrm"],
+                         row=row)
+            for column in range(width):
+                mb_fault = fault if fault and fault.macroblock == column \
+                    else None
+                state["column"] = column
+                if picture["type"] == "P":
+                    self.p_macroblock(writer, picture, state, mb_fault)
+                else:
+                    self.b_macroblock(writer, picture, state, mb_fault)
+
+                # A subblock run fault leaves the row valid to its end
+                if mb_fault and mb_fault.kind != "subblock_run":
+                    return
+            rows -= 1
         for row in range(rows):
             for index in range(self.config.skipped_row_bits * width // 16):
                 writer.put(self.random.getrandbits(1), 1)
@@ -560,7 +648,199 @@ class Vc1Writer:
                     return coded
         return coded
 
-    def mquant(self, writer, picture, state):
+    # P and B macroblock layer
+
+    def p_macroblock(self, writer, picture, state, fault):
+        config = self.config
+        rand = self.random
+        skipped = rand.random() < config.pb_skip and not fault
+        writer.put_field(int(skipped), 1)
+        if skipped:
+            return
+        intra = rand.random() < config.pb_intra
+        more = rand.random() < 0.7
+        if fault:
+            intra = fault.kind != "subblock_run"
+            more = True
+        self.put_mvdata(writer, picture, intra, more)
+        self.macroblock_rest(writer, picture, state, intra, more, fault)
+
+    def b_macroblock(self, writer, picture, state, fault):
+        config = self.config
+        rand = self.random
+        direct = rand.random() < config.pb_direct
+        skipped = rand.random() < config.pb_skip
+        intra = rand.random() < config.pb_intra
+        more = rand.random() < 0.7
+        if fault:
+            direct = skipped = False
+            intra = fault.kind != "subblock_run"
+            more = True
+        writer.put_field(2 * direct + skipped, 2)
+        mode = None
+        if not direct:
+            if not skipped:
+                self.put_mvdata(writer, picture, intra, more)
+            if skipped or not intra:
+                mode = 0 if fault else rand.randrange(3)
+                writer.put_code(tables.BMVTYPE.encode(mode))
+        if skipped:
+            return
+        if direct:
+            coded = self.put_cbpcy(writer, picture, None)
+            self.mquant(writer, picture, state)
+            self.inter_blocks(writer, picture, state, coded, None)
+            return
+
+        # Give an interpolated macroblock its second vector
+        if mode == 2 and more:
+            more = rand.random() < 0.8
+            self.put_mvdata(writer, picture, False, more)
+            if not more:
+                return
+        self.macroblock_rest(writer, picture, state, intra, more, fault)
+
+    def macroblock_rest(self, writer, picture, state, intra, more, fault):
+        """The part of a P or B macroblock that follows its vectors."""
+        if not more:
+            if intra:
+                mquant = self.mquant(writer, picture, state)
+                writer.put_field(self.random.getrandbits(1), 1)
+                for block in range(6):
+                    self.intra_block(writer, picture, state, block, 0,
+                                     mquant, None)
+            return
+        if intra:
+            writer.put_field(self.random.getrandbits(1), 1)
+        coded = self.put_cbpcy(writer, picture, fault)
+        mquant = self.mquant(writer, picture, state, fault)
+        if not intra:
+            self.inter_blocks(writer, picture, state, coded, fault)
+            return
+        for block in range(6):
+            self.intra_block(writer, picture, state, block, coded[block],
+                             mquant, fault if block == 0 else None)
+
+    def put_mvdata(self, writer, picture, intra, more):
+        """Write MVDATA with its extra bits as one code."""
+        rand = self.random
+        table = tables.MVDATA[picture["mvtab"]]
+        if intra:
+            writer.put_code(table.encode(tables.mvdata_symbol(
+                tables.MV_INTRA, more)))
+            return
+        halfpel = int(picture["halfpel"])
+        if rand.random() < 0.03:
+            bits_x, bits_y = tables.MV_RANGE_BITS[picture["mvrange"]]
+            size = bits_x + bits_y - 2 * halfpel
+            writer.put_code(table.encode(tables.mvdata_symbol(
+                tables.MV_ESCAPE, more))
+                + format(rand.getrandbits(size), "0{}b".format(size)))
+            return
+        parts = [min(int(rand.expovariate(0.9)), 5) for axis in range(2)]
+        if parts == [5, 5]:
+            parts = [4, 5]
+        index = parts[1] * 6 + parts[0]
+        if index == 0 and not more:
+            index, parts = 1, [1, 0]
+        code = table.encode(tables.mvdata_symbol(index, more))
+        for part in parts:
+            size = tables.MV_SIZES[part] - (halfpel and part == 5)
+            if size:
+                code += format(rand.getrandbits(size), "0{}b".format(size))
+        writer.put_code(code)
+
+    def put_cbpcy(self, writer, picture, fault):
+        coded = [int(self.random.random() < 0.5) for block in range(6)]
+        if fault:
+            coded[0] = 1
+        pattern = sum(bit << (5 - block) for block, bit in enumerate(coded))
+        writer.put_code(tables.CBPCY_P[picture["cbptab"]].encode(pattern))
+        return coded
+
+    def inter_blocks(self, writer, picture, state, coded, fault):
+        transform = dict(first=True, level=True,
+                         table=tables.transform_table(self.pquant()),
+                         frame=bool(picture["ttmbf"]))
+        if transform["frame"]:
+            transform["kind"], transform["halves"] = \
+                tables.TTFRM_TYPES[picture["ttfrm"]]
+        else:
+            table = tables.TTMB[transform["table"]]
+            value = self.random.choice(list(table.by_value))
+            if fault and fault.kind == "subblock_run":
+                kind = tables.TRANSFORM_TYPES[[0, 3, 6, 7][fault.value]]
+                value = kind + (False,)
+            writer.put_code(table.encode(value))
+            transform["kind"], transform["halves"], transform["level"] = value
+        for block in range(6):
+            if coded[block]:
+                self.inter_block(writer, picture, state, transform,
+                                 fault if block == 0 else None)
+
+    def inter_block(self, writer, picture, state, transform, fault):
+        rand = self.random
+        number = transform["table"]
+        kind, halves = transform["kind"], transform["halves"]
+        first = transform["first"]
+        transform["first"] = False
+        if not transform["frame"] and not first and not transform["level"]:
+            table = tables.TTBLK[number]
+            kind, halves = rand.choice(list(table.by_value))
+            writer.put_code(table.encode((kind, halves)))
+        if kind in ("8x4", "4x8") and (transform["frame"] or (
+                transform["level"] and not first)):
+            halves = rand.choice([3, 3, 1, 2])
+            writer.put_code(tables.SUBBLKPAT_HALVES.encode(halves))
+        if kind == "4x4":
+            subblocks = rand.randrange(1, 16)
+            if fault:
+                subblocks |= 8
+            writer.put_code(tables.SUBBLKPAT[number].encode(subblocks))
+            present = [(subblocks >> (3 - part)) & 1 for part in range(4)]
+        elif kind == "8x8":
+            present = [1]
+        else:
+            if fault:
+                halves |= 2
+            present = [(halves >> 1) & 1, halves & 1]
+        index = self.inter_set(picture)
+        limit = tables.SUBBLOCK_LIMITS[kind]
+        for part in present:
+            if not part:
+                continue
+            if fault:
+                self.subblock_fault(writer, index, limit, state)
+                fault = None
+                continue
+            self.coefficients(writer, picture, False, state, None,
+                              index=index, start=0, limit=limit,
+                              mean=self.config.pb_coefficients)
+
+    def subblock_fault(self, writer, index, limit, state):
+        """A coefficient at position 0, then a mode 3 run to limit + 1."""
+        table = tables.AC_TABLES[index]
+        writer.put_code(table.encode((0, 0, 1)) + "0")
+        self.put_mode3(writer, table.encode("escape"), 1, limit, 1, state)
+
+    def intra_block(self, writer, picture, state, block, coded, mquant,
+                    fault):
+        chroma = block >= 4
+        self.dc(writer, picture, chroma, mquant)
+        if not coded:
+            return
+        index = self.inter_set(picture) if chroma else [
+            tables.HIGH_RATE_INTRA if self.config.pqindex <= 8
+            else tables.LOW_MOTION_INTRA, tables.HIGH_MOTION_INTRA,
+            tables.MID_RATE_INTRA][picture["transacfrm"]]
+        self.coefficients(writer, picture, chroma, state, fault, index=index)
+
+    def inter_set(self, picture):
+        return [tables.HIGH_RATE_INTER if self.config.pqindex <= 8
+                else tables.LOW_MOTION_INTER, tables.HIGH_MOTION_INTER,
+                tables.MID_RATE_INTER][picture["transacfrm"]]
+
+    def mquant(self, writer, picture, state, fault=None):
         pquant = self.pquant()
         if not picture["dquantfrm"]:
             return pquant
@@ -569,6 +849,10 @@ class Vc1Writer:
                 alternate = self.random.getrandbits(1)
                 writer.put_field(alternate, 1)
                 return picture["altpquant"] if alternate else pquant
+            if fault and fault.kind == "absmq_zero":
+                writer.put_field(7, 3)
+                writer.put(0, 5)
+                return pquant
             if self.random.random() < 0.3 or pquant > 24:
                 mquant = self.random.randrange(1, 32)
                 writer.put_field(7, 3)
@@ -616,20 +900,22 @@ class Vc1Writer:
                 else tables.LOW_MOTION_INTRA,
                 tables.HIGH_MOTION_INTRA, tables.MID_RATE_INTRA][choice]
 
-    def coefficients(self, writer, picture, chroma, state, fault):
-        index = self.coding_set(picture, chroma)
+    def coefficients(self, writer, picture, chroma, state, fault, index=None,
+                     start=1, limit=63, mean=None):
+        if index is None:
+            index = self.coding_set(picture, chroma)
         table = tables.AC_TABLES[index]
         count = max(1, int(self.random.expovariate(
-            1 / self.config.coefficients)))
-        position = 1
+            1 / (mean or self.config.coefficients))))
+        position = start
         for number in range(count):
             last = 1 if number == count - 1 else 0
             run = min(int(self.random.expovariate(0.7)), 20)
             level = 1 + int(self.random.expovariate(1.0))
             if self.random.random() < self.config.escape_share:
                 level = self.random.randrange(20, 200)
-            run = min(run, 63 - position)
-            if position + run == 63:
+            run = min(run, limit - position)
+            if position + run == limit:
                 last = 1
             if fault and number == 0:
                 self.coefficient_fault(writer, table, state, fault)

@@ -5,8 +5,8 @@ The first mutant draw ran on the RTL at the commit that writes the state
 response words through constant slices, with the eleven bench runs. Of 30
 mutants drawn over all modules 21 were caught, and of 20 more in control
 logic 12 were caught, against 26 and 14 needed. Four mutants were replaced
-because a proof showed that they change no output. Each survivor below
-needs a better test, and none has one yet.
+because a proof showed that they change no output. The last column says
+which run now catches each survivor, or why none can.
 
 .. list-table::
    :header-rows: 1
@@ -14,54 +14,108 @@ needs a better test, and none has one yet.
    * - Number
      - Draw
      - Change
+     - Caught by
    * - 3
      - all
      - rtl/map_crossbar.sv:61: the value after 'older[first][second] <= slot_valid[first];' inverted, in the logic of u_map_crossbar.older
+     - Backpressure run, case crossbar: a stream's clear waits in slot 3 and its close in slot 1 for a stalled bank 1, and without the age order the close wins, so the map record shows the slice as damaged.
    * - 8
      - all
      - rtl/lane_mpeg2.sv:1173: bit 1 of the value after 'end else if (next.mv_two && !next.mv_vector) begin' stuck at 0 in 'if (!next.mv_component) begin', in the logic of g_lane[2].u_lane.u_mpeg2.parse_next
+     - None. Equivalent: the bit is ``mv_component`` after the last vector of a macroblock, which nothing reads before ``start_vector`` writes it again.
    * - 10
      - all
      - rtl/csr.sv:106: '!access_wdata[0]' stuck at 0 in '!access_wdata[0] || !stream_enable[s]', in the logic of u_csr.stream_standard
+     - Registers run: the standard bit rule on every stream (it was checked on stream 15 only, and the mutant is in another stream's copy).
    * - 11
      - all
      - rtl/vc1_bitplane.sv:65: g_lane[3].u_lane.u_vc1.u_bitplane.imode[1] stuck at 0 in 'imode == IMODE_COLSKIP', in the logic of g_lane[3].u_lane.u_vc1.u_bitplane.skip_columns (Yosys's $eq, pin A, bit 1 of 3)
+     - None. Equivalent: ``skip_columns`` is read only after the Norm-6 tiles, so its Colskip arm can never be taken. Colskip planes now reach lane 3 in case tables.
    * - 18
      - all
      - rtl/mpeg2_mbai_table.sv:37: g_lane[1].u_lane.u_window.buffer[89] stuck at 1 in '11'b0000_0100_10?: begin valid = 1'b1; increment = 6'd21; length = 4'd10; end', in the logic of g_lane[1].u_lane.u_mpeg2.u_mbai_table.increment (Yosys's $eq, pin A, bit 3 of 10)
+     - Tables run: every address increment, increment 21 among them, on every lane.
    * - 20
      - all
      - rtl/mpeg2_dct_table.sv:102: g_lane[3].u_lane.u_window.buffer[91] inverted in '17'b0001_00??_????_????_?: begin zero_valid = 1'b1; zero_run = 6'd7; zero_length = 5'd7; end', in the logic of g_lane[3].u_lane.u_mpeg2.u_dct_table.zero_run (Yosys's $eq, pin A, bit 1 of 6)
+     - Tables run: the MPEG-2 streams end with a RUN from every DCT entry, so a run 7 decoded as 0 loses its RUN record.
    * - 22
      - all
      - rtl/vc1_dc_table.sv:225: g_lane[3].u_lane.u_vc1.u_ac_table.bits[3] stuck at 1 in 'bits[25:4] == 22'b1100000100010001100010', in the logic of g_lane[3].u_lane.u_vc1.u_dc_table.chroma_low_hit (Yosys's $eq, pin A, bit 2 of 22)
+     - Tables run: all 120 codes of each VC-1 DC table on every lane.
    * - 27
      - all
      - rtl/sram_2p_512x32.sv:92: g_lane[2].u_slice_fifo.u_ram.u_port_a.bist_fail stuck at 0 in 'a_fail || b_fail', in the logic of g_lane[2].u_slice_fifo.u_ram.bist_fail
+     - None. Only a failing macro shows it, and no macro fails in simulation.
    * - 28
      - all
      - rtl/clock_enable_hold.sv:22: '|history_q' inverted, in the logic of u_front_clock_gate.enable
+     - None. The front units never need the two hold edges, so the mutant only opens the gate while idle, which changes power and no output.
    * - 93
      - control
      - rtl/lane_mpeg2.sv:1243: g_lane[0].u_lane.u_mpeg2.step stuck at 1 as the condition of 'if (step) begin', in the logic of g_lane[0].u_lane.u_mpeg2.new_row
+     - None. Equivalent: ``new_row`` is read only in SLICE_SETUP, and the step out of SLICE_A writes it again in any case.
    * - 95
      - control
      - rtl/round_robin_arbiter.sv:53: 'advance && grant_seen' stuck at 1, in the logic of u_report_tx.u_arbiter.priority_mask
+     - Backpressure run, case fairness: after a stall the map records of banks 1 and 2 must alternate.
    * - 96
      - control
      - rtl/error_queue.sv:159: 'track_valid == '0' stuck at 1 in 'used == '0 && track_valid == '0', in the logic of u_error_queue.empty
+     - Errors_mpeg2 run, case lone_error: one error record on an idle block, with no record after it to reopen the report clock gate.
    * - 103
      - control
      - rtl/mbist_ctrl.sv:135: u_mbist_ctrl.element_q[2] stuck at 1 in 'second_q <= 1'b1;', in the logic of u_mbist_ctrl.element_q (Yosys's $mux, pin A, bit 2 of 3)
+     - BIST run: its length must be within 10% of the stated 10,500 cycles (the mutant ends after about 2,100).
    * - 107
      - control
      - rtl/map_bank.sv:226: the case match for 'S_OPEN: begin' stuck at 0, in the logic of g_bank[3].u_map_bank.map_valid
+     - None. The bank then fills the region after every open, which only delays its requests. Records are the same, and no latency is specified.
    * - 108
      - control
      - rtl/map_bank.sv:73: g_bank[0].u_map_bank.open_bad stuck at 0
+     - None. The engines never open a picture above 8,192 macroblocks, because the sequence size check and the entry-point check against it come first, so the bank's own check is never reached.
    * - 109
      - control
      - rtl/lane_vc1.sv:1083: 'step && transient' stuck at 0 as the condition of 'case (ctx.phase)', in the logic of g_lane[3].u_lane.u_vc1.block_end
+     - None. Equivalent: with ``step && transient`` high, ``advance`` is low, so ``block_end`` is 0 on either path.
    * - 110
      - control
      - rtl/orthoclase_sed.sv:212: crossbar_busy inverted in 'crossbar_busy || (|bank_busy)', in the logic of bank_enable
+     - None. The crossbar hands a request to a bank within the two hold edges, so the mutant only opens the gates while idle, which changes power and no output.
+
+Second run
+----------
+
+The same draw came back on the same RTL with the twelve bench runs of the
+tables, fairness, lone error, crossbar and BIST length checks. The bench
+passed in Verilator in about 21 s for all twelve runs, of which 8.6 s is the
+tables run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - First run
+     - Second run
+   * - All modules
+     - 26 of 30
+     - 21
+     - 25
+   * - Control logic
+     - 14 of 20
+     - 12
+     - 15
+
+The control draw now passes. The draw over all modules is one short. Its
+five survivors are 8, 11, 27 and 28 from the table above, and mutant 1
+(``rtl/mbist_ctrl.sv:115``, the constant of ``BIST_CLEAR`` in the BIST bus of
+bank 0's wrapper), which the first run's proof replaced as equivalent and
+which stayed undecided within the proof's time limit this time. Mutants 1,
+8 and 11 change no output, 27 needs a failing macro and 28 changes only the
+idle power, so no port-level test reaches the bar with this draw.
+
+The run was made on the committed RTL with the bench, model and cases of
+this change, because the VC-1 lane in the working tree was being reworked
+at the time and did not build from ``design.json``.

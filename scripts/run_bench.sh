@@ -21,6 +21,7 @@ runs=(
   "+test=bist"
   "+test=backpressure +seed=5"
   "+test=registers"
+  "+test=tables"
 )
 
 # Design sources: design.json when it exists, else the package first and the rest of rtl/

@@ -6,7 +6,7 @@ module orthoclase_sed_tb;
   // Sizes and limits
   localparam int STREAMS = 16;
   localparam int STREAM_BITS = 4;
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_EXPECT_BEATS = 262144;
   localparam int MAX_CONFIG_WRITES = 1024;
   localparam int MAX_EVENTS = 256;
@@ -20,6 +20,7 @@ module orthoclase_sed_tb;
   localparam int DRAIN_LIMIT = 60000;
   localparam int QUIET_CYCLES = 2000;
   localparam int BIST_CYCLES = 10500;
+  localparam int BIST_SLACK_PERCENT = 10;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_PHASE_NS = 17.3;
   localparam real REG_DRIVE_NS = 5.0;
@@ -368,6 +369,11 @@ module orthoclase_sed_tb;
     return "";
   endfunction
 
+  // Source of each record while the arbitration order is watched: the
+  // error queue is -1, and a map record comes from bank stream / 4
+  bit order_watch = 1'b0;
+  int order_sources [$];
+
   function automatic void finish_record();
     logic [63:0] header;
     string fault;
@@ -376,6 +382,7 @@ module orthoclase_sed_tb;
     header = record_beats[0][63:0];
     fault = record_fault();
     if (fault != "") fail({fault, ": ", describe(header)});
+    if (order_watch) order_sources.push_back(header[63:56] == RECORD_ERROR ? -1 : record_stream(header) / 4);
     records_received++;
     if (header[63:56] == RECORD_ERROR) begin
       errors_received++;
@@ -1143,6 +1150,12 @@ module orthoclase_sed_tb;
       fail($sformatf("BIST reads 0x%h at its end, expected done and pass; failing macros:%s", value, bist_failures(value)));
     if (ready_seen_ns >= 0.0 && ready_seen_ns < last_active_ns)
       fail($sformatf("in_tready high at %0.1f ns while BIST was active", ready_seen_ns));
+
+    // A march that skips or repeats elements ends far from the stated length
+    if ((core_cycle - start_cycle) * 100 < BIST_CYCLES * (100 - BIST_SLACK_PERCENT)
+        || (core_cycle - start_cycle) * 100 > BIST_CYCLES * (100 + BIST_SLACK_PERCENT))
+      fail($sformatf("BIST took about %0d cycles, not within %0d%% of %0d", core_cycle - start_cycle,
+                     BIST_SLACK_PERCENT, BIST_CYCLES));
     note($sformatf("BIST passed in about %0d cycles", core_cycle - start_cycle));
   endtask
 
@@ -1213,8 +1226,62 @@ module orthoclase_sed_tb;
     string name;
     name = "errors_mpeg2";
     void'($value$plusargs("case=%s", name));
+    run_stalled("crossbar");
+    full_core_reset();
     note($sformatf("rpt_tready low at random, extra input gaps, case %s", name));
     run_case(name, 1'b1, 20, 45);
+    test_fairness();
+    note("rpt_tready low at random, case hops");
+    run_case("hops", 1'b1, 10, 60);
+  endtask
+
+  // Drive a case with rpt_tready held low, so that the banks stall with
+  // map requests waiting, then let the records out
+  task automatic run_stalled(input string name);
+    load_case(name);
+    apply_config();
+    arm_scoreboard();
+    ready_hold_low = 1'b1;
+    note($sformatf("rpt_tready held low while case %s is driven", name));
+    drive_case(1'b1, 0);
+    if (!driver_completed) fail("input stopped early");
+    repeat (5000) @(posedge core_clk);
+    ready_hold_low = 1'b0;
+    wait_for_records();
+    check_totals();
+  endtask
+
+  // Map records of two banks that wait together leave in turn. After a long
+  // stall the output register and its skid buffer hold the first record,
+  // and the four records after it alternate between the banks, which hold
+  // two finished records each.
+  task automatic test_fairness();
+    localparam int BUFFERED = 1;
+    localparam int ALTERNATING = 4;
+    string order;
+    load_case("fairness");
+    apply_config();
+    arm_scoreboard();
+    ready_hold_low = 1'b1;
+    note("rpt_tready held low while case fairness is parsed");
+    drive_case(1'b0, 0);
+    if (!driver_completed) fail("input stopped early");
+    repeat (5000) @(posedge core_clk);
+    if (!rpt_tvalid) fail("no record waiting at the report port after the stall");
+    order_sources.delete();
+    order_watch = 1'b1;
+    ready_hold_low = 1'b0;
+    wait_for_records();
+    order_watch = 1'b0;
+    order = "";
+    foreach (order_sources[index]) order = {order, order_sources[index] < 0 ? " error" : $sformatf(" bank%0d", order_sources[index])};
+    note($sformatf("record sources after the stall:%s", order));
+    if (order_sources.size() < BUFFERED + ALTERNATING) fail("too few records after the stall");
+    for (int index = BUFFERED + 1; index < BUFFERED + ALTERNATING; index++)
+      if (order_sources[index] == order_sources[index - 1])
+        fail($sformatf("records %0d and %0d after the stall come from the same source while another waited (sources:%s)",
+                       index, index + 1, order));
+    check_totals();
   endtask
 
   task automatic test_registers();
@@ -1266,21 +1333,24 @@ module orthoclase_sed_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     note("access types checked");
 
-    // Standard bit changes only while the stream is disabled or with its disable
-    stream = STREAMS - 1;
-    reg_write(ADDR_STREAM_CFG + 12'(4 * stream), 32'h2);
-    reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), 32'h2, "STREAM_CFG standard written while disabled");
-    reg_write(ADDR_STREAM_CFG + 12'(4 * stream), 32'h1);
-    reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), 32'h1, "STREAM_CFG standard written with the enable rising");
-    reg_write(ADDR_STREAM_CFG + 12'(4 * stream), 32'h3);
-    reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), 32'h1, "STREAM_CFG standard written while enabled");
-    reg_write(ADDR_STREAM_CFG + 12'(4 * stream), 32'hFFFF_FFFE);
-    reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), 32'h2, "STREAM_CFG standard written with the enable falling");
-    reg_write(ADDR_STREAM_CFG + 12'(4 * stream), 32'h1);
-    reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), 32'h1, "STREAM_CFG enable rising from disabled takes the standard");
-    reg_write(ADDR_STREAM_CFG + 12'(4 * stream), 32'h0);
-    reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), 32'h0, "STREAM_CFG cleared");
-    note("standard bit rule checked");
+    // Standard bit changes only while the stream is disabled or with its disable, on every stream
+    for (stream = 0; stream < STREAMS; stream++) begin
+      logic [11:0] address;
+      address = ADDR_STREAM_CFG + 12'(4 * stream);
+      reg_write(address, 32'h2);
+      reg_expect(address, 32'h2, $sformatf("STREAM_CFG[%0d] standard written while disabled", stream));
+      reg_write(address, 32'h1);
+      reg_expect(address, 32'h1, $sformatf("STREAM_CFG[%0d] standard written with the enable rising", stream));
+      reg_write(address, 32'h3);
+      reg_expect(address, 32'h1, $sformatf("STREAM_CFG[%0d] standard written while enabled", stream));
+      reg_write(address, 32'hFFFF_FFFE);
+      reg_expect(address, 32'h2, $sformatf("STREAM_CFG[%0d] standard written with the enable falling", stream));
+      reg_write(address, 32'h3);
+      reg_expect(address, 32'h3, $sformatf("STREAM_CFG[%0d] enable rising from disabled takes the standard", stream));
+      reg_write(address, 32'h0);
+      reg_expect(address, 32'h0, $sformatf("STREAM_CFG[%0d] standard written with the enable falling to MPEG-2", stream));
+    end
+    note("standard bit rule checked on every stream");
 
     // Unmapped addresses read 0 and ignore writes
     for (int index = 0; index < 26; index++) begin
@@ -1385,7 +1455,11 @@ module orthoclase_sed_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
-      "errors_mpeg2": run_case("errors_mpeg2", 1'b1, 0, 0);
+      "errors_mpeg2": begin
+        run_case("errors_mpeg2", 1'b1, 0, 0);
+        run_case("lone_error", 1'b1, 0, 0);
+      end
+      "tables": run_case("tables", 1'b1, 0, 0);
       "errors_vc1": run_case("errors_vc1", 1'b1, 0, 0);
       "ordering": run_case("ordering", 1'b1, 0, 0);
       "small": run_case("small", 1'b1, 0, 0);
