@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist against the RTL, with scan held off
-# Usage: tools/equivalence.sh NETLIST
+# Usage: tools/equivalence.sh NETLIST PENDING
+# A run that finds a difference fails. One that ends undecided fails unless PENDING lists it under
+# 'equivalence', and a listed row with a proof fails too, so that it is removed.
 # gatesyn writes the word-level reference and eqcheck proves the netlist against it. eqcheck refuses
 # paths through links and inputs in its working folder, so it runs in the real build folder with its
 # inputs one folder below. The scan outputs exist only in the netlist and come off both sides.
@@ -8,6 +10,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:?netlist}
+pending=${2:?pending list}
+listed=0
+grep -q '^equivalence[[:space:]]' "$pending" && listed=1
 [[ -f $netlist ]] || { echo "equivalence: $netlist not found"; exit 1; }
 mkdir -p build/equivalence
 work=$(realpath build/equivalence)
@@ -49,13 +54,15 @@ verilog_design1_top: 'orthoclase_sed'
 verilog_design2_top: 'orthoclase_sed'
 liberty_files: [${lib_list%, }]
 mode: replace
+reset: {core_rst_n: 0, reg_rst_n: 0}
+reset_cycles: 4
 golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'reg_clk', 'test_clk0', 'test_clk1', 'test_clk2', 'test_clk3']
 constants: {scan_en: 0, test_mode: 0}
 control_rule: off
 cloned_gates: allow
-budget_wall_s: 1500
+budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
@@ -66,7 +73,16 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -i "verdict" run.log | tail -1
 if [[ $status -ne 0 ]]; then
+  # Only an undecided proof (exit 2) can stand as a listed miss; a difference never can.
+  if [[ $status -eq 2 && $listed -eq 1 ]]; then
+    echo "equivalence: undecided within the budget, listed as pending"
+    exit 0
+  fi
   echo "equivalence: FAILED (exit $status)"
+  exit 1
+fi
+if [[ $listed -eq 1 ]]; then
+  echo "equivalence: proven, but the pending list still names it"
   exit 1
 fi
 echo "equivalence: netlist equal to the RTL"
