@@ -110,7 +110,7 @@ physical-checks: idle-power ir-drop hold-area clock-tree
 
 # Equivalence of the last layout netlist with the RTL, scan held off
 equivalence: grt
-	$(EQUIVALENCE) $(BUILD)/grt.v
+	$(EQUIVALENCE) $(BUILD)/grt.v signoff/pending
 
 # Full sign-off from a clean checkout: layout to GDS, the sign-off command in every mode, and the
 # project's own checks
