@@ -69,7 +69,8 @@ First review
        BIST end. An invalid state reads as the reset context, and an invalid
        region is set without readout.
      - ``reset_core``, ``reset_both``; gate-level runs from random starts; the
-       four-state run
+       four-state reset check on the placed netlist (no control output
+       unknown after reset)
    * - DR-7
      - BIST from an idle block finds every root clock gate closed; BIST
        during traffic loses accepted beats.
@@ -102,7 +103,9 @@ First review
      - Chains stay inside their group. A crossing, if ever needed, goes only
        into the group 5 ns later with a latch. The shift constraints give
        the test clocks a 50% duty cycle.
-     - Scan shift simulation of a walking one through all 16 chains
+     - Scan shift simulation of a walking one through all 16 chains, passing
+       on the placed and clock-tree netlists (chains of 735 to 799 flops, no
+       crossing, so no lockup latch)
    * - DR-11
      - The lane-pair region beside the error queue runs near 100% density.
      - critical
@@ -121,9 +124,11 @@ First review
        macro inputs and costs most of the hold-buffer budget.
      - major
      - The SRAM clock pins are driven from a shorter branch, about 1.0 ns
-       ahead of their registers at the slow corner.
+       ahead of their registers at the slow corner. Each macro clock pin has
+       its own copy of its unit's root clock gate at the macro.
      - Hold reports at every macro input after the tree; hold-buffer area
-       script
+       script. After the tree the lead is 0.70 to 1.17 ns, hold repair adds
+       94 cells (0.038% of cell area), and hold slack is +0.10 ns
    * - DR-14
      - Bank-stack channels fill to 80 to 90%, with about 340 wires entering
        each channel mouth.
@@ -131,7 +136,9 @@ First review
      - The per-bank arbiters and the state store's write mux sit at the east
        side of the lane zone, so one arbitrated request enters each channel.
      - Placement density per channel; Metal3 and Metal5 overflow at the
-       mouths after global route
+       mouths after global route. The global route still overflows there,
+       mostly on the state store's four 256-bit write buses and its response
+       bus; narrowing the write path to 64 bits a lane is the planned fix
    * - DR-15
      - The logic budget is 6.5 ns, not 6.7.
      - minor
