@@ -28,7 +28,7 @@ pins are allowed. These runs used the placed netlist of commit a2637c1
      - undecided at the end of the budget
    * - 4
      - as 3, registers that no reset sets chosen after the reset, 30 minutes
-     - see below
+     - undecided at the end of the budget
 
 No run found a difference, and none proved equality, so the check is listed
 as pending and CI runs it with a 20-minute budget, in which only an
