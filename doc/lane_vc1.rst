@@ -25,12 +25,32 @@ every picture type is decoded to its size in all seven coding modes (raw,
 Norm-2, Diff-2, Norm-6, Diff-6, Rowskip and Colskip).
 
 Below the picture layer, the macroblock and block layers are parsed only in
-the first macroblock row of each slice, and only in I and BI pictures and
-fields of any frame coding mode. The macroblocks of a row depend on the row
-above for coded block pattern and motion vector prediction, and no memory of
-the block holds that row. The rest of a slice, and every slice of a P or B
-picture, is skipped to the next start code. The map treatment of the
-skipped rows is given under Map requests.
+the first macroblock row of each slice. The macroblocks of a row depend on
+the row above for coded block pattern and motion vector prediction, and no
+memory of the block holds that row. The first row is parsed in these
+pictures:
+
+- I and BI pictures and fields of any frame coding mode.
+- P and B pictures of a progressive frame (``FCM`` progressive, or
+  ``INTERLACE`` 0) whose ``SKIPMB`` plane, and in a B picture also the
+  ``DIRECTMB`` plane, is raw-coded, and whose P motion vector mode is not
+  mixed. The flag that records this is ``mb_layer`` (under P and B
+  macroblock layer).
+
+The rest of a slice, and every slice of a picture that is not in this list,
+is skipped to the next start code. The map treatment of the skipped rows is
+given under Map requests. P and B pictures are left out in three cases:
+
+- Interlaced frame and field pictures, whose macroblock layer (``MBMODE``,
+  ``IMVTAB`` and ``ICBPTAB`` tables, two and four field vectors) the engine
+  does not decode.
+- A P picture in mixed motion vector mode. ``HYBRIDPRED`` of blocks 2 and 3
+  of a four-vector macroblock depends on the reconstructed vectors of that
+  macroblock and of its left neighbour, even in the first row, and those
+  vectors (about 100 bits) do not fit in the engine context.
+- A ``SKIPMB`` or ``DIRECTMB`` plane that is not raw. Its bits are then not
+  in the macroblock header, and the engine decodes a coded plane only to its
+  size, so it cannot tell which macroblocks are skipped or direct.
 
 .. list-table::
    :header-rows: 1
@@ -45,17 +65,27 @@ skipped rows is given under Map requests.
      - Parsed: ``FIELDTX``, ``CBPCY``, ``ACPRED``, ``OVERFLAGMB``,
        ``MQUANT``, DC differentials and AC coefficients with all three
        escape modes
-   * - Macroblock layer of later rows, and of P and B pictures
+   * - Macroblock layer of the first row of a slice, P and B with
+       ``mb_layer``
+     - Parsed: ``SKIPMBBIT``, ``DIRECTBIT``, ``MVDATA``, ``BMVTYPE``,
+       ``ACPRED``, ``CBPCY``, ``MQUANT``, ``TTMB``, ``TTBLK``,
+       ``SUBBLKPAT``, intra and inter blocks with all three escape modes
+   * - Macroblock layer of later rows, and of P and B pictures without
+       ``mb_layer``
      - Skipped; the rows are cleared when the slice arrives whole
    * - Pan-scan windows, HRD parameters, display extension
      - Parsed, values not checked beyond the table below
    * - User data units
      - Skipped without a check
 
-Motion vectors are never decoded, so the engine gives no MOTION_VECTOR
-record. The escape mode 3 length codes of the standard (``ESCLVLSZ`` and
-``ESCRUNSZ``) have no reserved values, so no ESCAPE_MODE record is given
-either.
+Motion vector differentials are decoded only as far as their length
+depends on them. The long form of ``MVDATA`` has exactly as many bits as
+the range that ``MVRANGE`` gives, and the standard wraps every
+reconstructed vector into that range by a signed modulus, so no ``MVDATA``
+can describe a vector outside it. The engine therefore gives no
+MOTION_VECTOR record. The escape mode 3 length codes of the standard
+(``ESCLVLSZ`` and ``ESCRUNSZ``) have no reserved values, so no ESCAPE_MODE
+record is given either.
 
 Units and start codes
 ---------------------
@@ -537,6 +567,166 @@ efficient quantization (``1``, ``01`` ... ``000001`` for 2 to 7,
 position past 63 gives RUN, a mode 3 level of 0 gives LEVEL, and an escape
 code as the second code of mode 1 or 2 gives VLC.
 
+P and B macroblock layer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first row of a slice of a P or B picture is parsed when ``mb_layer`` is
+set. ``PTYPE`` of a frame header, or of a header repeated in a slice, sets it
+for a P or B picture of a progressive frame and clears it for every other
+type. It is then cleared again by each of these:
+
+- ``MVMODE``, or ``MVMODE2`` after intensity compensation, giving mixed
+  motion vector mode.
+- A ``SKIPMB`` plane, or in a B picture a ``DIRECTMB`` plane, that is not
+  raw.
+- A fault, cut or discontinuity in that header before its end.
+
+An accepted field start code clears it. The picture fields that the layer uses are
+taken as the header gives them, with these values when they are absent:
+``MVRANGE`` 0 without ``EXTENDED_MV``, and ``TTMBF`` 1 with ``TTFRM`` 8x8
+without ``VSTRANSFORM``. The motion vector mode is half-pel for the P modes
+1MV half-pel and 1MV half-pel bilinear and for a B ``MVMODE`` of 0.
+
+Every macroblock of the row is parsed in the order below. A macroblock that
+the list calls finished needs nothing more. Skipped macroblocks count as
+finished for the map.
+
+In a P picture:
+
+#. ``SKIPMBBIT`` (1 bit). A skipped macroblock is finished.
+#. ``MVDATA`` (below), giving ``intra`` and ``more``.
+#. Intra without ``more``: ``MQUANT``, then ``ACPRED`` (1 bit), then six
+   intra blocks without AC coefficients.
+#. Inter without ``more``: finished.
+#. With ``more``: ``ACPRED`` (1 bit) when intra, ``CBPCY``, ``MQUANT``, and
+   ``TTMB`` when ``TTMBF`` is 0 and the macroblock is not intra, then six
+   blocks.
+
+In a B picture:
+
+#. ``DIRECTBIT`` and ``SKIPMBBIT`` (1 bit each, read together).
+#. Not direct and not skipped: ``MVDATA``, giving ``intra`` and ``more``.
+#. Not direct, when skipped or not intra: ``BMVTYPE``, ``0``, ``10`` or
+   ``11``. Only ``11`` (interpolated) changes the syntax.
+#. Skipped: finished.
+#. Direct: ``CBPCY``, ``MQUANT``, ``TTMB`` when ``TTMBF`` is 0, then six
+   inter blocks.
+#. Inter without ``more``: finished.
+#. Intra without ``more``: ``MQUANT``, ``ACPRED``, six intra blocks without
+   AC coefficients.
+#. Otherwise, when interpolated, a second ``MVDATA``. Its ``intra`` and
+   ``more`` replace those of the first, and without ``more`` the
+   macroblock is finished. Then ``ACPRED`` when intra, ``CBPCY``,
+   ``MQUANT``, ``TTMB`` when ``TTMBF`` is 0 and the macroblock is not intra,
+   and six blocks.
+
+``HYBRIDPRED`` never occurs in a parsed row. The standard reads it only
+when predictor A (the block above) and predictor C (the block to the left)
+are both available (SMPTE 421M, section 8.3.5.3.5). In the first row of a
+slice the macroblock above is not available, so a one-vector macroblock
+there has no ``HYBRIDPRED``. The four-vector macroblocks that would need it
+occur only in mixed mode, which is not parsed, and B pictures have no
+``HYBRIDPRED``.
+
+``MQUANT`` is read and checked as in the I layer (``MQDIFF`` and ``ABSMQ``
+when ``DQUANTFRM`` is 1 and ``DQPROFILE`` is all macroblocks, with the same
+QUANT checks and the same ``ALTPQUANT`` edges). It matters for the DC
+differentials of intra blocks only.
+
+``MVDATA``
+   The code comes from one of the four ``MVDATA`` tables of progressive
+   pictures, chosen by ``MVTAB`` (73 codes of 1 to 15 bits). Each code
+   stands for an index from 0 to 36 and a flag ``more`` (the standard's
+   flag that coefficients follow): entry ``e`` of the table (0 to 72) gives
+   index ``e + 1`` without ``more`` when ``e`` is below 36, and index
+   ``e - 36`` with ``more`` otherwise. Index 0 is a zero differential, 35 the
+   long form, 36 an intra macroblock (``intra``). Any other index ``i``
+   carries the horizontal size class ``i mod 6`` and the vertical size class
+   ``i / 6``. Extra bits follow the code, read as one element: for each
+   class ``s`` from 1 to 5, ``2, 3, 4, 5, 8`` bits, one fewer for class 5
+   in half-pel mode, horizontal first. The long form takes
+   ``(kx - h) + (ky - h)`` bits, where ``kx`` is 9, 10, 12, 13 and ``ky`` is
+   8, 9, 10, 11 for ``MVRANGE`` 0 to 3 and ``h`` is 1 in half-pel mode.
+
+``CBPCY``
+   The inter coded block pattern table chosen by ``CBPTAB`` (four tables of
+   64 codes of 2 to 14 bits). Its bits are taken directly, most significant
+   first for blocks 0 to 5, without the prediction of the I layer. An intra
+   macroblock without ``more`` has the pattern 0.
+
+``TTMB``, ``TTBLK``, ``SUBBLKPAT``
+   The table of each is chosen by ``PQUANT``: below 5, 5 to 12, 13 and
+   above. ``TTMB`` (16 codes of 2 to 12 bits) gives a transform type and
+   whether it holds for the whole macroblock or only for its first coded
+   block. ``TTBLK`` (8 codes of 2 to 5 bits) gives a type for one block.
+   The types are 8x8, 8x4 with the top, bottom or both halves coded, 4x8
+   with the left, right or both halves coded, and 4x4. ``SUBBLKPAT`` (15
+   codes of 1 to 6 bits) gives the coded 4x4 subblocks as a pattern from 1
+   to 15, most significant bit for the top left subblock, then top right,
+   bottom left and bottom right. The halves code is ``0`` for both halves,
+   ``10`` for the second half only (bottom, right) and ``11`` for the first
+   half only (top, left).
+
+The blocks of an intra macroblock are all intra: a DC differential as in
+the I layer and, when its ``CBPCY`` bit is 1, AC coefficients from position
+1 with the limit 63. Luma blocks use the intra set of ``TRANSACFRM`` (0: high
+rate intra when ``PQINDEX`` is at most 8, else low motion intra; 1: high
+motion intra; 2: mid rate intra) and chroma blocks the inter set of the same
+name.
+
+Block ``k`` of an inter macroblock is coded when its ``CBPCY`` bit is 1, and
+an uncoded block has no bits. A coded block takes a transform type and the
+coded halves or subblocks, then the coefficients of each coded part in
+order (top then bottom, left then right, 4x4 subblocks in pattern order).
+Each part starts at position 0 and ends with the coefficient whose ``LAST``
+is 1. Its limit is 63 for 8x8, 31 for 8x4 and 4x8 and 15 for 4x4, and a
+position above the limit gives RUN as in the I layer. All inter blocks use
+the inter set of ``TRANSACFRM``, with the escapes and mode 3 sizes of the
+I layer. The type and parts of a coded inter block come from these
+sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Type
+     - Parts of 8x4 and 4x8
+   * - ``TTMBF`` 1
+     - ``TTFRM``
+     - Halves code
+   * - ``TTMB`` for the macroblock, first coded block
+     - ``TTMB``
+     - ``TTMB``
+   * - ``TTMB`` for the macroblock, later coded blocks
+     - ``TTMB``
+     - Halves code
+   * - ``TTMB`` for the first block, first coded block
+     - ``TTMB``
+     - ``TTMB``
+   * - ``TTMB`` for the first block, later coded blocks
+     - ``TTBLK``, read before the block
+     - ``TTBLK``
+
+A 4x4 block always reads ``SUBBLKPAT`` after its type. The first coded block
+is the first coded inter block of the macroblock in block order.
+
+The faults of this layer give the records of the I layer: TRUNCATED for a
+unit that ends inside an element, VLC for an AC code that matches nothing
+and for an escape code as the second code of mode 1 or 2, RUN, LEVEL and
+QUANT. The ``MVDATA``, inter ``CBPCY``, ``TTMB``, ``TTBLK`` and
+``SUBBLKPAT`` tables are complete prefix codes, so a bit pattern that
+matches none of their codes can only occur at the end of a unit, where it
+gives TRUNCATED. A fault carries the address ``A x W + x`` of its
+macroblock, and the row clears what it finished before it, as in the I
+layer.
+
+The map treats a parsed P or B row as an I row. It sends ``MAP_CLEAR`` for
+the row when the row is finished, or for the finished macroblocks at a
+fault or cut, and the later rows of a slice that arrived whole are cleared
+from ``A + 1`` with the partly-parsed flag (under Map requests). A slice of
+a P or B picture without ``mb_layer`` is cleared from ``A`` when it arrives
+whole, like every slice whose first row is skipped.
+
 Map requests
 ------------
 
@@ -602,8 +792,9 @@ When the unit ends before the element being read is complete, the fault is
 TRUNCATED, or BITPLANE inside a bitplane. A code that matches no table entry
 gives VLC when at least as many bits as the table's longest code are left in
 the unit, and TRUNCATED (or BITPLANE) when fewer are left. The longest codes
-are 13 bits for ``CBPCY``, 26 for the DC tables and 23 for the AC tables,
-and the sign bit counts with its code.
+are 13 bits for the intra ``CBPCY``, 26 for the DC tables and 23 for the AC
+tables, and the sign bit counts with its code. The tables of the P and B
+layer use the lengths in the lookahead table below.
 
 An emulation fault arrives with the segment that holds it. With a unit start
 it applies to the new unit, after its start code has been handled, and
@@ -660,6 +851,20 @@ to tell which macroblocks a cut slice finished.
      - Their length
    * - ``MQUANT``
      - 1 with ``DQBILEVEL``, else 8
+   * - ``SKIPMBBIT`` of a P macroblock
+     - 1
+   * - ``DIRECTBIT`` with ``SKIPMBBIT`` of a B macroblock
+     - 2
+   * - ``MVDATA`` code
+     - 15
+   * - ``MVDATA`` extra bits
+     - Their length
+   * - ``BMVTYPE``, halves code
+     - 2
+   * - Inter ``CBPCY``
+     - 14
+   * - ``TTMB``, ``TTBLK``, ``SUBBLKPAT``
+     - 12, 5, 6
    * - ``IMODE`` with ``INVERT``
      - 5
    * - Norm-2 code, Norm-6 code
@@ -733,35 +938,48 @@ down.
      - ``fcm``, ``fptype``, ``second_field``, ``field_allowed``
      - Frame coding mode, field types, second field being parsed, a field
        start code is accepted
-   * - 131:114
+   * - 131:115
      - Picture parameters
      - Picture type (0 P, 1 B, 2 I, 3 BI), ``PQINDEX``, ``ALTPQUANT``,
-       ``DQUANTFRM``, ``DQPROFILE``, edge, ``DQBILEVEL``
-   * - 113:103
-     - Tables and planes
-     - ``TRANSACFRM``, ``TRANSACFRM2``, ``TRANSDCTAB``, ``CONDOVER``, raw
-       ``FIELDTX``, ``ACPRED`` and ``OVERFLAGS`` planes, partly-parsed flag
-       already sent
-   * - 102:87
+       ``DQUANTFRM``, ``DQPROFILE``, edge (its high bit is ``DQBILEVEL``)
+   * - 114:112
+     - Tables
+     - ``TRANSACFRM``, ``TRANSDCTAB``
+   * - 111:101
+     - Coding fields of the picture type
+     - I and BI: 0 (4 bits), ``TRANSACFRM2``, ``CONDOVER``, raw ``FIELDTX``,
+       ``ACPRED`` and ``OVERFLAGS`` planes. P and B: ``mb_layer``, half-pel
+       mode, ``MVRANGE``, ``MVTAB``, ``CBPTAB``, ``TTMB`` read per
+       macroblock (``TTMBF`` 0), ``TTFRM`` (0 when ``TTMBF`` is 0 or absent)
+   * - 100
+     - ``partly_sent``
+     - Partly-parsed flag already sent
+   * - 99:84
      - Slice rows
      - Row ``P`` or ``A`` (8 bits), empty first slice, slice waiting for its
        end row, its first row parsed, current slice may arrive whole, current
        first row cleared, inside a slice, header in progress, unit has given
        a record or been cut
-   * - 86:77
+   * - 83:73
      - Unit
-     - Unit kind (3 bits) and parse phase (7 bits, 0 skips to the next start
+     - Unit kind (3 bits) and parse phase (8 bits, 0 skips to the next start
        code)
-   * - 76:4
+   * - 72:0
      - Parse registers
-     - Header scratch value (9), column (8), two bitplane counters (8 each),
-       ``IMODE`` (3), bitplane stage or block number (3), coefficient
-       position (7), ``CBPCY`` (6), coded luma blocks (4), the left
-       macroblock's blocks 1 and 3 (2), ``MQUANT`` (5), escape mode 3 sizes
-       known (1), ``ESCLVLSZ`` (4), ``ESCRUNSZ`` (3) and escape state (2)
-   * - 3:0
-     - Reserved
-     - Written back as loaded
+     - Column (8), then 28 bits that hold the header scratch value (9), two
+       bitplane counters (8 each) and ``IMODE`` (3) in headers, or the P and
+       B macroblock registers in the macroblock layer, then bitplane stage or
+       block number (3), coefficient position (7), ``CBPCY`` (6), coded luma
+       blocks (4), the left macroblock's blocks 1 and 3 (2), ``MQUANT`` (5),
+       escape mode 3 sizes known (1), ``ESCLVLSZ`` (4), ``ESCRUNSZ`` (3) and
+       escape state (2)
+
+The coding fields are cleared to 0 when ``PTYPE`` or ``FPTYPE`` is taken over
+from a frame header or a repeated header, and at an accepted field start code.
+The I and BI fields are then written as their header gives them. The P and B
+fields are written only in a progressive frame, as read, with ``mb_layer``
+following the rule under P and B macroblock layer, and stay 0 in interlaced
+pictures. The 216 bits are all in use.
 
 The exact bit order within each group is that of ``context_t`` in the
 engine's source. Phase numbers and scratch values are private to the engine,
@@ -774,9 +992,15 @@ Timing
 The engine reads one element a cycle while bits are available. An escape
 takes two cycles (the escape code with its mode bits, then the second code
 or the mode 3 fields), and the first mode 3 escape of a slice one more for
-its size codes. A nonzero DC differential takes two cycles. A start code
+its size codes. A nonzero DC differential takes two cycles, and so does an
+``MVDATA`` code with extra bits. An intra macroblock takes one cycle before
+its blocks for its edge quantizer, and an inter macroblock with coefficients
+one cycle before its first block to find it and the source of its transform
+type. A start code
 takes about five cycles before its payload, and each map request or error
 record sent outside a bit-reading step takes one more. The code-length loop
 runs from the window register through the table decode and the length
-select of the current phase to ``consume``. The phase, the coding set and
-every length that depends only on stored fields come from registers.
+select of the current phase to ``consume``. The phase, the coding set, the
+table numbers (``MVTAB``, ``CBPTAB`` and the transform table set by
+``PQUANT``) and every length that depends only on stored fields come from
+registers.

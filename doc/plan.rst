@@ -354,5 +354,7 @@ chunks interleaved as a transport multiplexer sends them, with the code
 statistics given in the test cases' README. The testbench prints
 ``FIGURE es_mbps N``, the elementary-stream rate accepted at the core clock.
 The 16 streams need 1,280 Mb/s at their 80 Mb/s peak. The locked goal of
-2,560 Mb/s was set for 32 streams, and four lanes reach about 2,300 Mb/s at
-a mean code of 4.6 bits, so that goal stays open (see the README).
+2,560 Mb/s was set for 32 streams. The bench reaches 2,484 Mb/s since the
+lanes parse the first macroblock row of VC-1 P and B pictures (2,632 Mb/s
+before), twice what 16 streams need, so that goal stays open as written
+for 32 streams.

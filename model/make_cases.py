@@ -364,7 +364,7 @@ def workload_case():
         if codes:
             scope = {MPEG2: "MPEG-2 macroblock and block layers",
                      VC1: "VC-1 picture headers and the parsed first rows "
-                          "of I pictures"}[standard]
+                          "of I, BI, P and B pictures"}[standard]
             case.figures.append(
                 "{}: {:.2f} bits per code, {:.2%} of codes are escapes "
                 "({:,} codes)".format(scope, bits / codes, escapes / codes,

@@ -539,9 +539,8 @@ def max_run(index, last, level):
 # P and B macroblock layer
 
 # Write and parse the first-row macroblock layer of progressive P and B
-# pictures. Keep it off while the lane skips those rows, because the writer
-# otherwise fills them with arbitrary bits that the cases rely on.
-PB_FIRST_ROW = False
+# pictures, as the lane does.
+PB_FIRST_ROW = True
 
 _CBPCY_P_CODES = [
     "0000000000000 0000000000110 0001111 0000000001101 0001101 "

@@ -28,86 +28,94 @@ module lane_vc1
   output engine_map_t                map
 );
 
-  // Phases that wait for bits are below 64 and may end a segment. Phases from
-  // 64 up take no bits and always finish within the segment, so the transient
-  // registers that they use are not part of the context.
-  typedef enum logic [6:0] {
-    PH_SKIP           = 7'd0,
-    PH_SEQ_A          = 7'd1,
-    PH_SEQ_B          = 7'd2,
-    PH_SEQ_DISPLAY    = 7'd3,
-    PH_SEQ_ASPECT     = 7'd4,
-    PH_SEQ_RATE       = 7'd5,
-    PH_SEQ_COLOR      = 7'd6,
-    PH_SEQ_HRD        = 7'd7,
-    PH_SEQ_BUCKET     = 7'd8,
-    PH_ENTRY_A        = 7'd9,
-    PH_ENTRY_HRD      = 7'd10,
-    PH_ENTRY_SIZE     = 7'd11,
-    PH_ENTRY_TAIL     = 7'd12,
-    PH_FCM            = 7'd13,
-    PH_PTYPE          = 7'd14,
-    PH_TFCNTR         = 7'd15,
-    PH_PULLDOWN       = 7'd16,
-    PH_PANSCAN        = 7'd17,
-    PH_PANSCAN_WINDOW = 7'd18,
-    PH_RNDCTRL        = 7'd19,
-    PH_REFDIST        = 7'd20,
-    PH_INTERP         = 7'd21,
-    PH_BFRACTION      = 7'd22,
-    PH_PQINDEX        = 7'd23,
-    PH_QFLAGS         = 7'd24,
-    PH_CONDOVER       = 7'd25,
-    PH_NUMREF         = 7'd26,
-    PH_MVRANGE        = 7'd27,
-    PH_DMVRANGE       = 7'd28,
-    PH_FOURMV         = 7'd29,
-    PH_LUMA           = 7'd30,
-    PH_MVMODE         = 7'd31,
-    PH_MVMODE2        = 7'd32,
-    PH_ICFIELD        = 7'd33,
-    PH_BMVMODE        = 7'd34,
-    PH_BMVMODE1       = 7'd35,
-    PH_BINTCOMP       = 7'd36,
-    PH_TABLES         = 7'd37,
-    PH_DQFRM          = 7'd38,
-    PH_DQPROFILE      = 7'd39,
-    PH_PQDIFF         = 7'd40,
-    PH_TTMB           = 7'd41,
-    PH_TRANSACFRM     = 7'd42,
-    PH_TRANSACFRM2    = 7'd43,
-    PH_TRANSDCTAB     = 7'd44,
-    PH_BP_FIELDTX     = 7'd45,
-    PH_BP_ACPRED      = 7'd46,
-    PH_BP_OVERFLAGS   = 7'd47,
-    PH_BP_MVTYPE      = 7'd48,
-    PH_BP_SKIP        = 7'd49,
-    PH_BP_DIRECT      = 7'd50,
-    PH_BP_FORWARD     = 7'd51,
-    PH_FIRST_SLICE    = 7'd52,
-    PH_SLICE_ADDR     = 7'd53,
-    PH_FIELDTX        = 7'd54,
-    PH_CBPCY          = 7'd55,
-    PH_ACPRED         = 7'd56,
-    PH_OVERFLAG       = 7'd57,
-    PH_MQUANT         = 7'd58,
-    PH_DC             = 7'd59,
-    PH_DC_EXTRA       = 7'd60,
-    PH_AC             = 7'd61,
-    PH_AC_SECOND      = 7'd62,
-    PH_ESCAPE3        = 7'd63,
-    PH_UNIT           = 7'd64,
-    PH_RESOLVE_FLAG   = 7'd65,
-    PH_RESOLVE_CLEAR  = 7'd66,
-    PH_CLOSE          = 7'd67,
-    PH_KIND           = 7'd68,
-    PH_SLICE_START    = 7'd69,
-    PH_SLICE_ROWS     = 7'd70,
-    PH_SLICE_CHECK    = 7'd71,
-    PH_SLICE_BEGIN    = 7'd72,
-    PH_DISC_FLAG      = 7'd73,
-    PH_SKIPPED_CLEAR  = 7'd74,
-    PH_MB_QUANT       = 7'd75
+  // Phases that wait for bits have bit 6 clear and may end a segment. Phases
+  // with bit 6 set take no bits and always finish within the segment, so the
+  // transient registers that they use are not part of the context.
+  typedef enum logic [7:0] {
+    PH_SKIP           = 8'd0,
+    PH_SEQ_A          = 8'd1,
+    PH_SEQ_B          = 8'd2,
+    PH_SEQ_DISPLAY    = 8'd3,
+    PH_SEQ_ASPECT     = 8'd4,
+    PH_SEQ_RATE       = 8'd5,
+    PH_SEQ_COLOR      = 8'd6,
+    PH_SEQ_HRD        = 8'd7,
+    PH_SEQ_BUCKET     = 8'd8,
+    PH_ENTRY_A        = 8'd9,
+    PH_ENTRY_HRD      = 8'd10,
+    PH_ENTRY_SIZE     = 8'd11,
+    PH_ENTRY_TAIL     = 8'd12,
+    PH_FCM            = 8'd13,
+    PH_PTYPE          = 8'd14,
+    PH_TFCNTR         = 8'd15,
+    PH_PULLDOWN       = 8'd16,
+    PH_PANSCAN        = 8'd17,
+    PH_PANSCAN_WINDOW = 8'd18,
+    PH_RNDCTRL        = 8'd19,
+    PH_REFDIST        = 8'd20,
+    PH_INTERP         = 8'd21,
+    PH_BFRACTION      = 8'd22,
+    PH_PQINDEX        = 8'd23,
+    PH_QFLAGS         = 8'd24,
+    PH_CONDOVER       = 8'd25,
+    PH_NUMREF         = 8'd26,
+    PH_MVRANGE        = 8'd27,
+    PH_DMVRANGE       = 8'd28,
+    PH_FOURMV         = 8'd29,
+    PH_LUMA           = 8'd30,
+    PH_MVMODE         = 8'd31,
+    PH_MVMODE2        = 8'd32,
+    PH_ICFIELD        = 8'd33,
+    PH_BMVMODE        = 8'd34,
+    PH_BMVMODE1       = 8'd35,
+    PH_BINTCOMP       = 8'd36,
+    PH_TABLES         = 8'd37,
+    PH_DQFRM          = 8'd38,
+    PH_DQPROFILE      = 8'd39,
+    PH_PQDIFF         = 8'd40,
+    PH_TTMB           = 8'd41,
+    PH_TRANSACFRM     = 8'd42,
+    PH_TRANSACFRM2    = 8'd43,
+    PH_TRANSDCTAB     = 8'd44,
+    PH_BP_FIELDTX     = 8'd45,
+    PH_BP_ACPRED      = 8'd46,
+    PH_BP_OVERFLAGS   = 8'd47,
+    PH_BP_MVTYPE      = 8'd48,
+    PH_BP_SKIP        = 8'd49,
+    PH_BP_DIRECT      = 8'd50,
+    PH_BP_FORWARD     = 8'd51,
+    PH_FIRST_SLICE    = 8'd52,
+    PH_SLICE_ADDR     = 8'd53,
+    PH_FIELDTX        = 8'd54,
+    PH_CBPCY          = 8'd55,
+    PH_ACPRED         = 8'd56,
+    PH_OVERFLAG       = 8'd57,
+    PH_MQUANT         = 8'd58,
+    PH_DC             = 8'd59,
+    PH_DC_EXTRA       = 8'd60,
+    PH_AC             = 8'd61,
+    PH_AC_SECOND      = 8'd62,
+    PH_ESCAPE3        = 8'd63,
+    PH_UNIT           = 8'd64,
+    PH_RESOLVE_FLAG   = 8'd65,
+    PH_RESOLVE_CLEAR  = 8'd66,
+    PH_CLOSE          = 8'd67,
+    PH_KIND           = 8'd68,
+    PH_SLICE_START    = 8'd69,
+    PH_SLICE_ROWS     = 8'd70,
+    PH_SLICE_CHECK    = 8'd71,
+    PH_SLICE_BEGIN    = 8'd72,
+    PH_DISC_FLAG      = 8'd73,
+    PH_SKIPPED_CLEAR  = 8'd74,
+    PH_MB_QUANT       = 8'd75,
+    PH_MB_FLAGS       = 8'd128,
+    PH_MVDATA         = 8'd129,
+    PH_MV_BITS        = 8'd130,
+    PH_BMVTYPE        = 8'd131,
+    PH_MB_TTMB        = 8'd132,
+    PH_TTBLK          = 8'd133,
+    PH_SUBBLKPAT      = 8'd134,
+    PH_HALVES         = 8'd135
   } phase_t;
 
   // Units
@@ -142,6 +150,68 @@ module lane_vc1
   localparam logic [1:0] DQPROFILE_ALL = 2'd3;
 
   localparam logic [12:0] NO_ADDRESS = 13'h1FFF;
+
+  // Transform types of inter blocks
+  localparam logic [2:0] TT_8X8 = 3'd0;
+  localparam logic [2:0] TT_8X4_BOTTOM = 3'd1;
+  localparam logic [2:0] TT_8X4_TOP = 3'd2;
+  localparam logic [2:0] TT_8X4 = 3'd3;
+  localparam logic [2:0] TT_4X8_RIGHT = 3'd4;
+  localparam logic [2:0] TT_4X8_LEFT = 3'd5;
+  localparam logic [2:0] TT_4X8 = 3'd6;
+  localparam logic [2:0] TT_4X4 = 3'd7;
+
+  // Picture fields that only intra or only inter pictures use share their bits
+  typedef struct packed {
+    logic [3:0] unused;
+    logic [1:0] transacfrm2;
+    logic [1:0] condover;
+    logic       raw_fieldtx;
+    logic       raw_acpred;
+    logic       raw_overflags;
+  } intra_coding_t;
+
+  typedef struct packed {
+    logic       mb_layer;
+    logic       halfpel;
+    logic [1:0] mvrange;
+    logic [1:0] mvtab;
+    logic [1:0] cbptab;
+    logic       ttmb_per_mb;
+    logic [1:0] ttfrm;
+  } inter_coding_t;
+
+  typedef union packed {
+    intra_coding_t intra;
+    inter_coding_t inter;
+  } coding_t;
+
+  // Header and bitplane scratch registers share their bits with the P and B macroblock registers
+  typedef struct packed {
+    logic [8:0] value;
+    logic [7:0] count;
+    logic [7:0] remaining;
+    logic [2:0] imode;
+  } header_work_t;
+
+  typedef struct packed {
+    logic       intra;
+    logic       more;
+    logic       direct;
+    logic       interpolated;
+    logic       second_vector;
+    logic       block_level;
+    logic [4:0] vector_bits;
+    logic [2:0] ttmb;
+    logic [2:0] transform;
+    logic [3:0] parts;
+    logic [6:0] unused;
+  } block_work_t;
+
+  typedef union packed {
+    header_work_t header;
+    block_work_t  block;
+  } work_t;
 
   // Engine context, stored with the stream between segments
   typedef struct packed {
@@ -181,14 +251,9 @@ module lane_vc1
     logic        dquantfrm;
     logic [1:0]  dqprofile;
     logic [1:0]  dqedge;
-    logic        dqbilevel;
     logic [1:0]  transacfrm;
-    logic [1:0]  transacfrm2;
     logic        transdctab;
-    logic [1:0]  condover;
-    logic        raw_fieldtx;
-    logic        raw_acpred;
-    logic        raw_overflags;
+    coding_t     coding;
     logic        partly_sent;
     logic [7:0]  row;
     logic        row_empty;
@@ -200,12 +265,9 @@ module lane_vc1
     logic        header_open;
     logic        unit_failed;
     logic [2:0]  unit_kind;
-    logic [6:0]  phase;
-    logic [8:0]  value;
+    logic [7:0]  phase;
     logic [7:0]  col;
-    logic [7:0]  count;
-    logic [7:0]  remaining;
-    logic [2:0]  imode;
+    work_t       work;
     logic [2:0]  stage;
     logic [6:0]  position;
     logic [5:0]  cbpcy;
@@ -216,11 +278,15 @@ module lane_vc1
     logic [3:0]  escape_level_size;
     logic [2:0]  escape_run_size;
     logic [1:0]  escape_mode;
-    logic [3:0]  reserved;
   } context_t;
 
   context_t ctx;
   context_t next_ctx;
+
+  // Stop elaboration when the context does not fill the engine's share of the state word
+  if ($bits(context_t) != ENGINE_CTX_BITS) begin : g_context_size
+    $error("engine context is %0d bits, the state word holds %0d", $bits(context_t), ENGINE_CTX_BITS);
+  end
 
   // Segment events and transient registers
   logic        start_pending;
@@ -228,14 +294,14 @@ module lane_vc1
   logic        emulation_pending;
   logic        emulation_new;
   logic [7:0]  unit_code;
-  logic [6:0]  resume;
+  logic [7:0]  resume;
   logic [8:0]  end_row;
   logic        header_flag;
   logic        next_start_pending;
   logic        next_discontinuity_pending;
   logic        next_emulation_pending;
   logic        next_emulation_new;
-  logic [6:0]  next_resume;
+  logic [7:0]  next_resume;
   logic [8:0]  next_end_row;
   logic        next_header_flag;
 
@@ -263,6 +329,7 @@ module lane_vc1
   logic        intra;
   logic [16:0] product_a;
   logic [16:0] product_b;
+  logic [16:0] row_product;
   logic [16:0] mb_address;
   logic [12:0] fault_address;
 
@@ -291,14 +358,19 @@ module lane_vc1
   assign seq_oversize = (seq_width > 10'd255) || (seq_height > 10'd255) || (seq_area > 16'd8192);
 
   // Coefficient table selection
+  logic [1:0] luma_table;
   logic [2:0] luma_set;
   logic [2:0] chroma_set;
   logic [2:0] ac_set;
   logic [4:0] escape_length;
   logic       chroma_block;
+  logic       inter_block;
+
+  // P and B pictures take the intra luma set from TRANSACFRM as well
+  assign luma_table = intra ? ctx.coding.intra.transacfrm2 : ctx.transacfrm;
 
   always_comb begin
-    case (ctx.transacfrm2)
+    case (luma_table)
       2'd1: luma_set = 3'd0;
       2'd2: luma_set = 3'd4;
       default: luma_set = (ctx.pqindex <= 5'd8) ? 3'd6 : 3'd2;
@@ -312,7 +384,8 @@ module lane_vc1
 
   // The bitplane stage register holds the block number in the macroblock layer
   assign chroma_block = ctx.stage[2];
-  assign ac_set = chroma_block ? chroma_set : luma_set;
+  assign inter_block = !intra && !ctx.work.block.intra;
+  assign ac_set = (chroma_block || inter_block) ? chroma_set : luma_set;
   assign escape_length = (ac_set == 3'd0 || ac_set == 3'd1 || ac_set == 3'd3) ? 5'd9 : 5'd7;
 
   // Code tables, decoded in parallel from the window
@@ -358,6 +431,74 @@ module lane_vc1
     .value  (cbpcy_value)
   );
 
+  logic       mvdata_hit;
+  logic [3:0] mvdata_length;
+  logic       mvdata_more;
+  logic       mvdata_escape;
+  logic       mvdata_intra;
+  logic [2:0] mvdata_x_class;
+  logic [2:0] mvdata_y_class;
+  logic       cbpcy_inter_hit;
+  logic [3:0] cbpcy_inter_length;
+  logic [5:0] cbpcy_inter_value;
+  logic [1:0] transform_rate;
+  logic       ttmb_hit;
+  logic [3:0] ttmb_length;
+  logic [3:0] ttmb_value;
+  logic       ttblk_hit;
+  logic [2:0] ttblk_length;
+  logic [2:0] ttblk_value;
+  logic       subblkpat_hit;
+  logic [2:0] subblkpat_length;
+  logic [3:0] subblkpat_value;
+
+  vc1_mvdata_table u_mvdata_table (
+    .bits    (window[31:17]),
+    .select  (ctx.coding.inter.mvtab),
+    .hit     (mvdata_hit),
+    .length  (mvdata_length),
+    .more    (mvdata_more),
+    .escape  (mvdata_escape),
+    .intra   (mvdata_intra),
+    .x_class (mvdata_x_class),
+    .y_class (mvdata_y_class)
+  );
+
+  vc1_cbpcy_inter_table u_cbpcy_inter_table (
+    .bits   (window[31:18]),
+    .select (ctx.coding.inter.cbptab),
+    .hit    (cbpcy_inter_hit),
+    .length (cbpcy_inter_length),
+    .value  (cbpcy_inter_value)
+  );
+
+  // Transform tables by PQUANT: below 5, 5 to 12, 13 and above
+  assign transform_rate = (pquant < 5'd5) ? 2'd0 : ((pquant < 5'd13) ? 2'd1 : 2'd2);
+
+  vc1_ttmb_table u_ttmb_table (
+    .bits   (window[31:20]),
+    .select (transform_rate),
+    .hit    (ttmb_hit),
+    .length (ttmb_length),
+    .value  (ttmb_value)
+  );
+
+  vc1_ttblk_table u_ttblk_table (
+    .bits   (window[31:27]),
+    .select (transform_rate),
+    .hit    (ttblk_hit),
+    .length (ttblk_length),
+    .value  (ttblk_value)
+  );
+
+  vc1_subblkpat_table u_subblkpat_table (
+    .bits   (window[31:26]),
+    .select (transform_rate),
+    .hit    (subblkpat_hit),
+    .length (subblkpat_length),
+    .value  (subblkpat_value)
+  );
+
   // Every coefficient code outside escape mode 3 is followed by its sign bit
   logic [5:0] ac_signed_length;
 
@@ -377,10 +518,10 @@ module lane_vc1
 
   vc1_bitplane u_bitplane (
     .stage          (ctx.stage),
-    .imode          (ctx.imode),
+    .imode          (ctx.work.header.imode),
     .col            (ctx.col),
-    .count          (ctx.count),
-    .remaining      (ctx.remaining),
+    .count          (ctx.work.header.count),
+    .remaining      (ctx.work.header.remaining),
     .width          (ctx.width),
     .height         (pic_height),
     .area           (product_b[13:0]),
@@ -407,6 +548,8 @@ module lane_vc1
   logic [5:0] mvmode2_length;
   logic       mvmode_mixed;
   logic       mvmode2_mixed;
+  logic       mvmode_halfpel;
+  logic       mvmode2_halfpel;
   logic [1:0] ptype_value;
   logic       ptype_skipped;
   logic [5:0] ptype_length;
@@ -529,6 +672,12 @@ module lane_vc1
   assign mvmode_mixed = (pquant > 5'd12) ? (mvmode_value == 3'd4) : (mvmode_value == 3'd1);
   assign mvmode2_mixed = (pquant > 5'd12) ? (mvmode2_value == 2'd3) : (mvmode2_value == 2'd1);
 
+  // Half-pel modes, 1MV half-pel and 1MV half-pel bilinear
+  assign mvmode_halfpel = (mvmode_value == 3'd2) ||
+                          ((pquant > 5'd12) ? (mvmode_value == 3'd0) : (mvmode_value == 3'd4));
+  assign mvmode2_halfpel = (mvmode2_value == 2'd2) ||
+                           ((pquant > 5'd12) ? (mvmode2_value == 2'd0) : (mvmode2_value == 2'd3));
+
   // REFDIST escape: 11, then up to fourteen 1 bits ended by a 0
   always_comb begin
     refdist_bad = 1'b0;
@@ -627,11 +776,11 @@ module lane_vc1
     if (ctx.fcm == FCM_PROGRESSIVE) begin
       tables_length = 6'd4;
     end else if (ctx.fcm == FCM_FRAME) begin
-      tables_length = (ctx.ptype == TYPE_B || ctx.value[2]) ? 6'd11 : 6'd9;
+      tables_length = (ctx.ptype == TYPE_B || ctx.work.header.value[2]) ? 6'd11 : 6'd9;
     end else if (ctx.ptype == TYPE_B) begin
-      tables_length = ctx.value[0] ? 6'd11 : 6'd9;
+      tables_length = ctx.work.header.value[0] ? 6'd11 : 6'd9;
     end else begin
-      tables_length = 6'd8 + 6'(ctx.value[1]) + (ctx.value[0] ? 6'd2 : 6'd0);
+      tables_length = 6'd8 + 6'(ctx.work.header.value[1]) + (ctx.work.header.value[0] ? 6'd2 : 6'd0);
     end
   end
 
@@ -804,12 +953,50 @@ module lane_vc1
         element_length = 6'd10;
       end
       PH_CBPCY: begin
-        element_need = 6'd13;
-        element_length = {2'd0, cbpcy_length};
-        element_hit = cbpcy_hit;
+        if (intra) begin
+          element_need = 6'd13;
+          element_length = {2'd0, cbpcy_length};
+          element_hit = cbpcy_hit;
+        end else begin
+          element_need = 6'd14;
+          element_length = {2'd0, cbpcy_inter_length};
+          element_hit = cbpcy_inter_hit;
+        end
+      end
+      PH_MB_FLAGS: begin
+        element_need = (ctx.ptype == TYPE_B) ? 6'd2 : 6'd1;
+        element_length = element_need;
+      end
+      PH_MVDATA: begin
+        element_need = 6'd15;
+        element_length = {2'd0, mvdata_length};
+        element_hit = mvdata_hit;
+      end
+      PH_MV_BITS: begin
+        element_need = {1'b0, ctx.work.block.vector_bits};
+        element_length = element_need;
+      end
+      PH_BMVTYPE, PH_HALVES: begin
+        element_need = 6'd2;
+        element_length = window[31] ? 6'd2 : 6'd1;
+      end
+      PH_MB_TTMB: begin
+        element_need = 6'd12;
+        element_length = {2'd0, ttmb_length};
+        element_hit = ttmb_hit;
+      end
+      PH_TTBLK: begin
+        element_need = 6'd5;
+        element_length = {3'd0, ttblk_length};
+        element_hit = ttblk_hit;
+      end
+      PH_SUBBLKPAT: begin
+        element_need = 6'd6;
+        element_length = {3'd0, subblkpat_length};
+        element_hit = subblkpat_hit;
       end
       PH_MQUANT: begin
-        if (ctx.dqbilevel) begin
+        if (ctx.dqedge[1]) begin
           element_need = 6'd1;
           element_length = 6'd1;
         end else begin
@@ -889,7 +1076,7 @@ module lane_vc1
 
   always_comb begin
     case (ctx.phase)
-      PH_SLICE_CHECK: product_a_row = ctx.value;
+      PH_SLICE_CHECK: product_a_row = ctx.work.header.value;
       PH_RESOLVE_CLEAR: product_a_row = first_row;
       default: product_a_row = {1'b0, ctx.row};
     endcase
@@ -904,9 +1091,158 @@ module lane_vc1
   assign product_a = product_a_row * ctx.width;
   assign product_b = product_b_row * ctx.width;
 
-  // Fault address at the engine's position; SLICE_CHECK reports its own
-  assign mb_address = product_a + {9'd0, ctx.col};
+  // Fault address at the engine's position; SLICE_CHECK reports its own. The row product is formed
+  // apart from the phase-selected one, so that the phase decode stays off the error address path.
+  assign row_product = {1'b0, ctx.row} * ctx.width;
+  assign mb_address = row_product + {9'd0, ctx.col};
   assign fault_address = (ctx.at_slice && mb_address < 17'd8191) ? mb_address[12:0] : NO_ADDRESS;
+
+  // MVDATA extra bits, by the size class of each component or for the long form
+  function automatic logic [4:0] class_bits(input logic [2:0] size_class, input logic halfpel);
+    case (size_class)
+      3'd1: return 5'd2;
+      3'd2: return 5'd3;
+      3'd3: return 5'd4;
+      3'd4: return 5'd5;
+      3'd5: return halfpel ? 5'd7 : 5'd8;
+      default: return 5'd0;
+    endcase
+  endfunction
+
+  logic [4:0] long_bits;
+  logic [4:0] vector_bits;
+
+  always_comb begin
+    case (ctx.coding.inter.mvrange)
+      2'd0: long_bits = 5'd17;
+      2'd1: long_bits = 5'd19;
+      2'd2: long_bits = 5'd22;
+      default: long_bits = 5'd24;
+    endcase
+    if (ctx.coding.inter.halfpel) begin
+      long_bits = long_bits - 5'd2;
+    end
+    if (mvdata_intra) begin
+      vector_bits = 5'd0;
+    end else if (mvdata_escape) begin
+      vector_bits = long_bits;
+    end else begin
+      vector_bits = class_bits(mvdata_x_class, ctx.coding.inter.halfpel) +
+                    class_bits(mvdata_y_class, ctx.coding.inter.halfpel);
+    end
+  end
+
+  // Element after a motion vector
+  logic       quant_all;
+  logic       vector_intra;
+  logic       vector_more;
+  logic       vector_end;
+  logic [7:0] vector_phase;
+  logic [7:0] transform_phase;
+  logic       blocks_follow;
+
+  assign quant_all = ctx.dquantfrm && (ctx.dqprofile == DQPROFILE_ALL);
+  assign vector_intra = (ctx.phase == PH_MVDATA) ? mvdata_intra : ctx.work.block.intra;
+  assign vector_more = (ctx.phase == PH_MVDATA) ? mvdata_more : ctx.work.block.more;
+
+  // An inter macroblock without TTMB goes straight to its first coded block
+  assign transform_phase = ctx.work.block.intra ? PH_MB_QUANT : PH_MB_TTMB;
+  assign blocks_follow = !ctx.work.block.intra && !ctx.coding.inter.ttmb_per_mb;
+
+  // The second MVDATA of an interpolated B macroblock ends it when no coefficients follow, even when intra
+  always_comb begin
+    vector_end = 1'b0;
+    vector_phase = PH_CBPCY;
+    if (ctx.ptype == TYPE_B && !ctx.work.block.second_vector && !vector_intra) begin
+      vector_phase = PH_BMVTYPE;
+    end else if (!vector_more && (ctx.work.block.second_vector || !vector_intra)) begin
+      vector_end = 1'b1;
+    end else if (!vector_more) begin
+      vector_phase = quant_all ? PH_MQUANT : PH_ACPRED;
+    end else if (vector_intra) begin
+      vector_phase = PH_ACPRED;
+    end
+  end
+
+  // Coded halves of each transform type
+  function automatic logic [3:0] type_parts(input logic [2:0] transform);
+    case (transform)
+      TT_8X4_BOTTOM, TT_4X8_RIGHT: return 4'b0100;
+      TT_8X4, TT_4X8: return 4'b1100;
+      default: return 4'b1000;
+    endcase
+  endfunction
+
+  // Next coded block of an inter macroblock, and where its transform type comes from. The last
+  // header element of the macroblock looks from block 0, with the pattern or TTMB that it reads
+  // itself, and the end of a block looks from the block after it.
+  logic       entry_first;
+  logic [5:0] entry_cbpcy;
+  logic [2:0] entry_ttmb;
+  logic [2:0] block_search;
+  logic       next_block_found;
+  logic [2:0] next_block;
+  logic [2:0] block_transform;
+  logic       block_ttblk;
+  logic       block_halves;
+  logic [3:0] parts_left;
+  logic [7:0] position_limit;
+
+  assign entry_first = (ctx.phase == PH_CBPCY) || (ctx.phase == PH_MQUANT) || (ctx.phase == PH_MB_TTMB);
+  assign entry_cbpcy = (ctx.phase == PH_CBPCY) ? cbpcy_inter_value : ctx.cbpcy;
+  assign entry_ttmb = (ctx.phase == PH_MB_TTMB) ? ttmb_value[2:0] : ctx.work.block.ttmb;
+  assign block_search = entry_first ? 3'd0 : ctx.stage + 3'd1;
+
+  always_comb begin
+    next_block_found = 1'b0;
+    next_block = 3'd0;
+    for (int k = 5; k >= 0; k--) begin
+      if (3'(k) >= block_search && entry_cbpcy[5 - k]) begin
+        next_block_found = 1'b1;
+        next_block = 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    block_ttblk = 1'b0;
+    if (!ctx.coding.inter.ttmb_per_mb) begin
+      block_halves = 1'b1;
+      case (ctx.coding.inter.ttfrm)
+        2'd0: block_transform = TT_8X8;
+        2'd1: block_transform = TT_8X4;
+        2'd2: block_transform = TT_4X8;
+        default: block_transform = TT_4X4;
+      endcase
+    end else begin
+      block_transform = entry_ttmb;
+      block_ttblk = ctx.work.block.block_level && !entry_first;
+      block_halves = !ctx.work.block.block_level && !entry_first;
+    end
+  end
+
+  always_comb begin
+    parts_left = ctx.work.block.parts;
+    if (ctx.work.block.parts[3]) begin
+      parts_left[3] = 1'b0;
+    end else if (ctx.work.block.parts[2]) begin
+      parts_left[2] = 1'b0;
+    end else if (ctx.work.block.parts[1]) begin
+      parts_left[1] = 1'b0;
+    end else begin
+      parts_left[0] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (!inter_block || ctx.work.block.transform == TT_8X8) begin
+      position_limit = 8'd63;
+    end else if (ctx.work.block.transform == TT_4X4) begin
+      position_limit = 8'd15;
+    end else begin
+      position_limit = 8'd31;
+    end
+  end
 
   // Field types of an FPTYPE value
   function automatic logic [1:0] field_type(input logic [2:0] fptype, input logic second);
@@ -929,12 +1265,12 @@ module lane_vc1
     return result;
   endfunction
 
-  function automatic logic is_plane_phase(input logic [6:0] phase);
+  function automatic logic is_plane_phase(input logic [7:0] phase);
     return (phase >= PH_BP_FIELDTX) && (phase <= PH_BP_FORWARD);
   endfunction
 
-  function automatic logic is_macroblock_phase(input logic [6:0] phase);
-    return (phase >= PH_FIELDTX) && (phase <= PH_ESCAPE3);
+  function automatic logic is_macroblock_phase(input logic [7:0] phase);
+    return ((phase >= PH_FIELDTX) && (phase <= PH_ESCAPE3)) || ((phase >= PH_MB_FLAGS) && (phase <= PH_HALVES));
   endfunction
 
   // Parse step
@@ -950,6 +1286,9 @@ module lane_vc1
   logic        block_coded;
   logic        block_end;
   logic        header_end;
+  logic        macroblock_end;
+  logic        enter_block;
+  logic        picture_unit;
   logic [1:0]  new_fcm;
   logic [1:0]  new_type;
   logic        c0;
@@ -962,9 +1301,25 @@ module lane_vc1
   logic [16:0] value_address;
 
   assign advance = step && !service && !transient && !element_short && !element_bad;
-  assign slice_address = ctx.value;
+  assign slice_address = ctx.work.header.value;
   assign value_address = product_a;
-  assign block_coded = ctx.stage[2] ? (ctx.stage[0] ? ctx.cbpcy[0] : ctx.cbpcy[1]) : ctx.coded[ctx.stage[1:0]];
+  assign picture_unit = (ctx.unit_kind == KIND_FRAME) || (ctx.unit_kind == KIND_FIELD) || (ctx.unit_kind == KIND_SLICE);
+
+  // P and B pictures take the coded block pattern without prediction
+  logic [5:0] cbpcy_at_stage;
+
+  assign cbpcy_at_stage = ctx.cbpcy << ctx.stage;
+
+  always_comb begin
+    if (!intra) begin
+      block_coded = cbpcy_at_stage[5];
+    end else if (ctx.stage[2]) begin
+      block_coded = ctx.stage[0] ? ctx.cbpcy[0] : ctx.cbpcy[1];
+    end else begin
+      block_coded = ctx.coded[ctx.stage[1:0]];
+    end
+  end
+
   assign reserved_code = !((unit_code >= 8'h0A && unit_code <= 8'h0F) || (unit_code >= 8'h1B && unit_code <= 8'h1F));
 
   // Intra coded block pattern with the row above taken as not coded
@@ -1026,6 +1381,8 @@ module lane_vc1
     coefficient_run = 8'd0;
     coefficient_last = 1'b0;
     block_end = 1'b0;
+    macroblock_end = 1'b0;
+    enter_block = 1'b0;
     header_end = 1'b0;
     new_fcm = code012_value;
     new_type = TYPE_P;
@@ -1037,6 +1394,9 @@ module lane_vc1
         next_discontinuity_pending = 1'b0;
         if (ctx.header_open && (ctx.unit_kind == KIND_FRAME || ctx.unit_kind == KIND_FIELD)) begin
           next_ctx.pic_state = PIC_REJECTED;
+        end
+        if (ctx.header_open && picture_unit) begin
+          next_ctx.coding.inter.mb_layer = 1'b0;
         end
         if (is_macroblock_phase(ctx.phase) && ctx.at_slice && ctx.col != 8'd0 && ctx.region_open) begin
           next_map_valid = 1'b1;
@@ -1213,6 +1573,7 @@ module lane_vc1
               end else begin
                 next_ctx.field_allowed = 1'b0;
                 next_ctx.second_field = 1'b1;
+                next_ctx.coding = '0;
                 next_ctx.ptype = field_type(ctx.fptype, 1'b1);
                 next_ctx.pic_state = PIC_OK;
                 next_ctx.header_open = 1'b1;
@@ -1295,10 +1656,14 @@ module lane_vc1
           next_ctx.left_coded = 2'd0;
           next_ctx.mquant = pquant;
           next_ctx.stage = 3'd0;
+          next_ctx.work = '0;
+          next_ctx.cbpcy = 6'd0;
           if (header_flag) begin
             next_ctx.phase = ctx.interlace ? PH_FCM : PH_PTYPE;
           end else if (intra) begin
-            next_ctx.phase = (ctx.fcm == FCM_FRAME && ctx.raw_fieldtx) ? PH_FIELDTX : PH_CBPCY;
+            next_ctx.phase = (ctx.fcm == FCM_FRAME && ctx.coding.intra.raw_fieldtx) ? PH_FIELDTX : PH_CBPCY;
+          end else if (ctx.coding.inter.mb_layer) begin
+            next_ctx.phase = PH_MB_FLAGS;
           end else begin
             next_ctx.phase = PH_SKIP;
           end
@@ -1396,11 +1761,11 @@ module lane_vc1
           if (ctx.phase == PH_SEQ_HRD) begin
             next_ctx.hrd_flag = window[31];
             next_ctx.hrd_buckets = window[31] ? window[30:26] : 5'd0;
-            next_ctx.remaining = window[31] ? {3'd0, window[30:26]} : 8'd0;
+            next_ctx.work.header.remaining = window[31] ? {3'd0, window[30:26]} : 8'd0;
           end else begin
-            next_ctx.remaining = ctx.remaining - 8'd1;
+            next_ctx.work.header.remaining = ctx.work.header.remaining - 8'd1;
           end
-          if (next_ctx.remaining != 8'd0) begin
+          if (next_ctx.work.header.remaining != 8'd0) begin
             next_ctx.phase = PH_SEQ_BUCKET;
           end else if (seq_oversize) begin
             next_ctx.seq_state = SEQ_OVERSIZE;
@@ -1424,7 +1789,7 @@ module lane_vc1
           next_ctx.vstransform = window[22];
           next_ctx.overlap = window[21];
           next_ctx.quantizer = window[20:19];
-          next_ctx.remaining = ctx.hrd_flag ? {3'd0, ctx.hrd_buckets} : 8'd0;
+          next_ctx.work.header.remaining = ctx.hrd_flag ? {3'd0, ctx.hrd_buckets} : 8'd0;
           next_ctx.phase = (ctx.hrd_flag && ctx.hrd_buckets != 5'd0) ? PH_ENTRY_HRD : PH_ENTRY_SIZE;
           if (window[24:23] == 2'd3) begin
             fault = 1'b1;
@@ -1433,8 +1798,8 @@ module lane_vc1
         end
 
         PH_ENTRY_HRD: begin
-          next_ctx.remaining = ctx.remaining - 8'd1;
-          next_ctx.phase = (ctx.remaining == 8'd1) ? PH_ENTRY_SIZE : PH_ENTRY_HRD;
+          next_ctx.work.header.remaining = ctx.work.header.remaining - 8'd1;
+          next_ctx.phase = (ctx.work.header.remaining == 8'd1) ? PH_ENTRY_SIZE : PH_ENTRY_HRD;
         end
 
         PH_ENTRY_SIZE: begin
@@ -1478,8 +1843,9 @@ module lane_vc1
         end
 
         PH_PTYPE: begin
-          next_ctx.value = {((ctx.interlace && !ctx.psf) ? 3'd2 : 3'd1), 6'd0};
+          next_ctx.work.header.value = {((ctx.interlace && !ctx.psf) ? 3'd2 : 3'd1), 6'd0};
           if (ctx.fcm == FCM_FIELD) begin
+            next_ctx.coding = '0;
             next_ctx.fptype = window[31:29];
             if (ctx.unit_kind == KIND_FRAME) begin
               next_ctx.field_allowed = 1'b1;
@@ -1495,9 +1861,12 @@ module lane_vc1
               fault_code = ERR_HEADER_VALUE;
             end else begin
               next_ctx.ptype = ptype_value;
+              next_ctx.coding = '0;
+              next_ctx.coding.inter.mb_layer = (ctx.fcm == FCM_PROGRESSIVE) && !ptype_skipped &&
+                                               (ptype_value == TYPE_P || ptype_value == TYPE_B);
             end
             if (ptype_skipped) begin
-              next_ctx.value[5] = 1'b1;
+              next_ctx.work.header.value[5] = 1'b1;
             end
           end
           if (ctx.tfcntrflag) begin
@@ -1507,7 +1876,7 @@ module lane_vc1
           end else if (ctx.panscan_flag) begin
             next_ctx.phase = PH_PANSCAN;
           end else begin
-            next_ctx.phase = next_ctx.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
+            next_ctx.phase = next_ctx.work.header.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
           end
         end
 
@@ -1517,41 +1886,41 @@ module lane_vc1
           end else if (ctx.panscan_flag) begin
             next_ctx.phase = PH_PANSCAN;
           end else begin
-            next_ctx.phase = ctx.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
+            next_ctx.phase = ctx.work.header.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
           end
         end
 
         PH_PULLDOWN: begin
           if (ctx.interlace && !ctx.psf) begin
-            next_ctx.value[8:6] = 3'd2 + {2'd0, window[30]};
+            next_ctx.work.header.value[8:6] = 3'd2 + {2'd0, window[30]};
           end else begin
-            next_ctx.value[8:6] = 3'd1 + {1'b0, window[31:30]};
+            next_ctx.work.header.value[8:6] = 3'd1 + {1'b0, window[31:30]};
           end
           if (ctx.panscan_flag) begin
             next_ctx.phase = PH_PANSCAN;
           end else begin
-            next_ctx.phase = ctx.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
+            next_ctx.phase = ctx.work.header.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
           end
         end
 
         PH_PANSCAN: begin
-          next_ctx.remaining = {4'd0, ctx.value[8:6], 1'b0};
+          next_ctx.work.header.remaining = {4'd0, ctx.work.header.value[8:6], 1'b0};
           if (window[31]) begin
             next_ctx.phase = PH_PANSCAN_WINDOW;
           end else begin
-            next_ctx.phase = ctx.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
+            next_ctx.phase = ctx.work.header.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
           end
         end
 
         PH_PANSCAN_WINDOW: begin
-          next_ctx.remaining = ctx.remaining - 8'd1;
-          if (ctx.remaining == 8'd1) begin
-            next_ctx.phase = ctx.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
+          next_ctx.work.header.remaining = ctx.work.header.remaining - 8'd1;
+          if (ctx.work.header.remaining == 8'd1) begin
+            next_ctx.phase = ctx.work.header.value[5] ? PH_SKIPPED_CLEAR : PH_RNDCTRL;
           end
         end
 
         PH_RNDCTRL: begin
-          next_ctx.value = 9'd0;
+          next_ctx.work.header.value = 9'd0;
           if (ctx.fcm == FCM_FIELD) begin
             new_type = field_type(ctx.fptype, 1'b0);
             if (ctx.refdist_flag && (new_type == TYPE_I || new_type == TYPE_P)) begin
@@ -1607,9 +1976,9 @@ module lane_vc1
         PH_QFLAGS: begin
           case (ctx.ptype)
             TYPE_I, TYPE_BI: begin
-              next_ctx.condover = 2'd0;
-              next_ctx.raw_fieldtx = 1'b0;
-              next_ctx.raw_overflags = 1'b0;
+              next_ctx.coding.intra.condover = 2'd0;
+              next_ctx.coding.intra.raw_fieldtx = 1'b0;
+              next_ctx.coding.intra.raw_overflags = 1'b0;
               next_ctx.phase = (ctx.fcm == FCM_FRAME) ? PH_BP_FIELDTX : PH_BP_ACPRED;
             end
             TYPE_P: begin
@@ -1638,7 +2007,7 @@ module lane_vc1
         end
 
         PH_NUMREF: begin
-          next_ctx.value[1] = window[31];
+          next_ctx.work.header.value[1] = window[31];
           if (ctx.extended_mv) begin
             next_ctx.phase = PH_MVRANGE;
           end else begin
@@ -1647,6 +2016,9 @@ module lane_vc1
         end
 
         PH_MVRANGE: begin
+          if (ctx.fcm == FCM_PROGRESSIVE) begin
+            next_ctx.coding.inter.mvrange = window[31] ? (window[30] ? (window[29] ? 2'd3 : 2'd2) : 2'd1) : 2'd0;
+          end
           if (ctx.ptype == TYPE_P) begin
             if (ctx.interlace && ctx.extended_dmv) begin
               next_ctx.phase = PH_DMVRANGE;
@@ -1671,14 +2043,20 @@ module lane_vc1
         end
 
         PH_FOURMV: begin
-          next_ctx.value[2] = window[31];
-          next_ctx.value[3] = window[30];
-          next_ctx.remaining = 8'd1;
+          next_ctx.work.header.value[2] = window[31];
+          next_ctx.work.header.value[3] = window[30];
+          next_ctx.work.header.remaining = 8'd1;
           next_ctx.phase = window[30] ? PH_LUMA : PH_BP_SKIP;
         end
 
         PH_MVMODE: begin
-          next_ctx.value[0] = mvmode_mixed;
+          next_ctx.work.header.value[0] = mvmode_mixed;
+          if (ctx.fcm == FCM_PROGRESSIVE && mvmode_value != 3'd3) begin
+            next_ctx.coding.inter.halfpel = mvmode_halfpel;
+            if (mvmode_mixed) begin
+              next_ctx.coding.inter.mb_layer = 1'b0;
+            end
+          end
           if (mvmode_value == 3'd3) begin
             next_ctx.phase = PH_MVMODE2;
           end else if (ctx.fcm == FCM_FIELD) begin
@@ -1689,40 +2067,53 @@ module lane_vc1
         end
 
         PH_MVMODE2: begin
-          next_ctx.value[0] = mvmode2_mixed;
-          next_ctx.remaining = 8'd1;
+          next_ctx.work.header.value[0] = mvmode2_mixed;
+          if (ctx.fcm == FCM_PROGRESSIVE) begin
+            next_ctx.coding.inter.halfpel = mvmode2_halfpel;
+            if (mvmode2_mixed) begin
+              next_ctx.coding.inter.mb_layer = 1'b0;
+            end
+          end
+          next_ctx.work.header.remaining = 8'd1;
           next_ctx.phase = (ctx.fcm == FCM_FIELD) ? PH_ICFIELD : PH_LUMA;
         end
 
         PH_ICFIELD: begin
-          next_ctx.value[5:4] = icfield_value;
-          next_ctx.remaining = (icfield_value == 2'd3) ? 8'd2 : 8'd1;
+          next_ctx.work.header.value[5:4] = icfield_value;
+          next_ctx.work.header.remaining = (icfield_value == 2'd3) ? 8'd2 : 8'd1;
           next_ctx.phase = PH_LUMA;
         end
 
         PH_LUMA: begin
-          next_ctx.remaining = ctx.remaining - 8'd1;
-          if (ctx.remaining == 8'd1) begin
+          next_ctx.work.header.remaining = ctx.work.header.remaining - 8'd1;
+          if (ctx.work.header.remaining == 8'd1) begin
             if (ctx.fcm == FCM_FRAME) begin
               next_ctx.phase = PH_BP_SKIP;
             end else if (ctx.fcm == FCM_FIELD) begin
               next_ctx.phase = PH_TABLES;
             end else begin
-              next_ctx.phase = ctx.value[0] ? PH_BP_MVTYPE : PH_BP_SKIP;
+              next_ctx.phase = ctx.work.header.value[0] ? PH_BP_MVTYPE : PH_BP_SKIP;
             end
           end
         end
 
         PH_BMVMODE: begin
-          next_ctx.value[0] = mvmode2_mixed;
+          next_ctx.work.header.value[0] = mvmode2_mixed;
           next_ctx.phase = PH_BP_FORWARD;
         end
 
         PH_BMVMODE1, PH_BINTCOMP: begin
+          if (ctx.phase == PH_BMVMODE1) begin
+            next_ctx.coding.inter.halfpel = !window[31];
+          end
           next_ctx.phase = PH_BP_DIRECT;
         end
 
         PH_TABLES: begin
+          if (ctx.fcm == FCM_PROGRESSIVE) begin
+            next_ctx.coding.inter.mvtab = window[31:30];
+            next_ctx.coding.inter.cbptab = window[29:28];
+          end
           if (ctx.dquant == 2'd0) begin
             next_ctx.phase = ctx.vstransform ? PH_TTMB : PH_TRANSACFRM;
           end else begin
@@ -1737,7 +2128,6 @@ module lane_vc1
           end else if (ctx.phase == PH_DQPROFILE) begin
             next_ctx.dqprofile = window[31:30];
             next_ctx.dqedge = window[29:28];
-            next_ctx.dqbilevel = window[29];
             next_ctx.phase = (window[31:30] == DQPROFILE_ALL && !window[29]) ? PH_TRANSACFRM : PH_PQDIFF;
           end else begin
             if (ctx.dquant == 2'd2) begin
@@ -1772,6 +2162,10 @@ module lane_vc1
         end
 
         PH_TTMB: begin
+          if (ctx.fcm == FCM_PROGRESSIVE) begin
+            next_ctx.coding.inter.ttmb_per_mb = !window[31];
+            next_ctx.coding.inter.ttfrm = window[31] ? window[30:29] : 2'd0;
+          end
           next_ctx.phase = PH_TRANSACFRM;
         end
 
@@ -1781,7 +2175,7 @@ module lane_vc1
         end
 
         PH_TRANSACFRM2: begin
-          next_ctx.transacfrm2 = code012_value;
+          next_ctx.coding.intra.transacfrm2 = code012_value;
           next_ctx.phase = PH_TRANSDCTAB;
         end
 
@@ -1798,7 +2192,7 @@ module lane_vc1
         end
 
         PH_CONDOVER: begin
-          next_ctx.condover = code012_value;
+          next_ctx.coding.intra.condover = code012_value;
           next_ctx.phase = (code012_value == CONDOVER_SELECT) ? PH_BP_OVERFLAGS : PH_TRANSACFRM;
         end
 
@@ -1806,26 +2200,38 @@ module lane_vc1
         PH_BP_FIELDTX, PH_BP_ACPRED, PH_BP_OVERFLAGS, PH_BP_MVTYPE, PH_BP_SKIP, PH_BP_DIRECT,
         PH_BP_FORWARD: begin
           next_ctx.stage = plane_stage;
-          next_ctx.imode = plane_imode;
+          next_ctx.work.header.imode = plane_imode;
           next_ctx.col = plane_col;
-          next_ctx.count = plane_count;
-          next_ctx.remaining = plane_remaining;
+          next_ctx.work.header.count = plane_count;
+          next_ctx.work.header.remaining = plane_remaining;
           if (plane_done) begin
             case (ctx.phase)
               PH_BP_FIELDTX: begin
-                next_ctx.raw_fieldtx = plane_raw;
+                next_ctx.coding.intra.raw_fieldtx = plane_raw;
                 next_ctx.phase = PH_BP_ACPRED;
               end
               PH_BP_ACPRED: begin
-                next_ctx.raw_acpred = plane_raw;
+                next_ctx.coding.intra.raw_acpred = plane_raw;
                 next_ctx.phase = (ctx.overlap && pquant <= 5'd8) ? PH_CONDOVER : PH_TRANSACFRM;
               end
               PH_BP_OVERFLAGS: begin
-                next_ctx.raw_overflags = plane_raw;
+                next_ctx.coding.intra.raw_overflags = plane_raw;
                 next_ctx.phase = PH_TRANSACFRM;
               end
-              PH_BP_MVTYPE, PH_BP_DIRECT: begin
+              PH_BP_MVTYPE: begin
                 next_ctx.phase = PH_BP_SKIP;
+              end
+              PH_BP_DIRECT: begin
+                if (!plane_raw) begin
+                  next_ctx.coding.inter.mb_layer = 1'b0;
+                end
+                next_ctx.phase = PH_BP_SKIP;
+              end
+              PH_BP_SKIP: begin
+                if (!plane_raw) begin
+                  next_ctx.coding.inter.mb_layer = 1'b0;
+                end
+                next_ctx.phase = PH_TABLES;
               end
               default: begin
                 next_ctx.phase = PH_TABLES;
@@ -1841,14 +2247,14 @@ module lane_vc1
             next_ctx.row_empty = 1'b1;
             next_ctx.phase = PH_SKIP;
           end else begin
-            next_ctx.value = 9'd0;
+            next_ctx.work.header.value = 9'd0;
             next_header_flag = 1'b0;
             next_ctx.phase = PH_SLICE_BEGIN;
           end
         end
 
         PH_SLICE_ADDR: begin
-          next_ctx.value = window[31:23];
+          next_ctx.work.header.value = window[31:23];
           next_header_flag = window[22];
           next_ctx.phase = PH_SLICE_ROWS;
         end
@@ -1861,9 +2267,18 @@ module lane_vc1
         PH_CBPCY: begin
           next_ctx.cbpcy = cbpcy_value;
           next_ctx.coded = {c3, c2, c1, c0};
-          if (ctx.raw_acpred) begin
+          if (!intra) begin
+            next_ctx.cbpcy = cbpcy_inter_value;
+            if (quant_all) begin
+              next_ctx.phase = PH_MQUANT;
+            end else if (blocks_follow) begin
+              enter_block = 1'b1;
+            end else begin
+              next_ctx.phase = transform_phase;
+            end
+          end else if (ctx.coding.intra.raw_acpred) begin
             next_ctx.phase = PH_ACPRED;
-          end else if (ctx.condover == CONDOVER_SELECT && ctx.raw_overflags) begin
+          end else if (ctx.coding.intra.condover == CONDOVER_SELECT && ctx.coding.intra.raw_overflags) begin
             next_ctx.phase = PH_OVERFLAG;
           end else if (ctx.dquantfrm && ctx.dqprofile == DQPROFILE_ALL) begin
             next_ctx.phase = PH_MQUANT;
@@ -1873,7 +2288,9 @@ module lane_vc1
         end
 
         PH_ACPRED: begin
-          if (ctx.condover == CONDOVER_SELECT && ctx.raw_overflags) begin
+          if (!intra) begin
+            next_ctx.phase = ctx.work.block.more ? PH_CBPCY : PH_MB_QUANT;
+          end else if (ctx.coding.intra.condover == CONDOVER_SELECT && ctx.coding.intra.raw_overflags) begin
             next_ctx.phase = PH_OVERFLAG;
           end else if (ctx.dquantfrm && ctx.dqprofile == DQPROFILE_ALL) begin
             next_ctx.phase = PH_MQUANT;
@@ -1887,9 +2304,17 @@ module lane_vc1
         end
 
         PH_MQUANT: begin
-          next_ctx.phase = PH_MB_QUANT;
+          if (intra) begin
+            next_ctx.phase = PH_MB_QUANT;
+          end else if (ctx.work.block.intra && !ctx.work.block.more) begin
+            next_ctx.phase = PH_ACPRED;
+          end else if (blocks_follow) begin
+            enter_block = 1'b1;
+          end else begin
+            next_ctx.phase = transform_phase;
+          end
           quant_sum = 6'(pquant) + 6'(window[31:29]);
-          if (ctx.dqbilevel) begin
+          if (ctx.dqedge[1]) begin
             next_ctx.mquant = window[31] ? ctx.altpquant : pquant;
           end else if (window[31:29] == 3'd7) begin
             next_ctx.mquant = window[28:24];
@@ -1904,6 +2329,83 @@ module lane_vc1
               fault_code = ERR_QUANT;
             end
           end
+        end
+
+        // P and B macroblock header
+        PH_MB_FLAGS: begin
+          if (ctx.ptype == TYPE_B) begin
+            next_ctx.work.block.direct = window[31];
+            next_ctx.work.block.more = window[31];
+            if (window[30]) begin
+              macroblock_end = window[31];
+              next_ctx.phase = PH_BMVTYPE;
+            end else begin
+              next_ctx.phase = window[31] ? PH_CBPCY : PH_MVDATA;
+            end
+          end else if (window[31]) begin
+            macroblock_end = 1'b1;
+          end else begin
+            next_ctx.phase = PH_MVDATA;
+          end
+        end
+
+        PH_MVDATA: begin
+          next_ctx.work.block.intra = mvdata_intra;
+          next_ctx.work.block.more = mvdata_more;
+          next_ctx.work.block.vector_bits = vector_bits;
+          if (vector_bits != 5'd0) begin
+            next_ctx.phase = PH_MV_BITS;
+          end else begin
+            macroblock_end = vector_end;
+            next_ctx.phase = vector_phase;
+          end
+        end
+
+        PH_MV_BITS: begin
+          macroblock_end = vector_end;
+          next_ctx.phase = vector_phase;
+        end
+
+        PH_BMVTYPE: begin
+          next_ctx.work.block.interpolated = window[31] && window[30];
+          if (!ctx.work.block.more) begin
+            macroblock_end = 1'b1;
+          end else if (window[31] && window[30]) begin
+            next_ctx.work.block.second_vector = 1'b1;
+            next_ctx.phase = PH_MVDATA;
+          end else begin
+            next_ctx.phase = PH_CBPCY;
+          end
+        end
+
+        PH_MB_TTMB: begin
+          next_ctx.work.block.ttmb = ttmb_value[2:0];
+          next_ctx.work.block.block_level = !ttmb_value[3];
+          enter_block = 1'b1;
+        end
+
+        // Transform type and coded parts of an inter block
+        PH_TTBLK: begin
+          next_ctx.work.block.transform = ttblk_value;
+          next_ctx.work.block.parts = type_parts(ttblk_value);
+          next_ctx.position = 7'd0;
+          next_ctx.phase = (ttblk_value == TT_4X4) ? PH_SUBBLKPAT : PH_AC;
+        end
+
+        PH_SUBBLKPAT: begin
+          next_ctx.work.block.parts = subblkpat_value;
+          next_ctx.position = 7'd0;
+          next_ctx.phase = PH_AC;
+        end
+
+        PH_HALVES: begin
+          if (!window[31]) begin
+            next_ctx.work.block.parts = 4'b1100;
+          end else begin
+            next_ctx.work.block.parts = window[30] ? 4'b1000 : 4'b0100;
+          end
+          next_ctx.position = 7'd0;
+          next_ctx.phase = PH_AC;
         end
 
         // Blocks
@@ -1963,7 +2465,7 @@ module lane_vc1
             next_ctx.escape_level_size = level_size_code;
             next_ctx.escape_run_size = {1'b0, run_size_code};
             next_ctx.escape_mode = {1'b1, window[31]};
-          end else if (8'(ctx.position) + 8'(escape3_run) > 8'd63) begin
+          end else if (8'(ctx.position) + 8'(escape3_run) > position_limit) begin
             fault = 1'b1;
             fault_code = ERR_RUN;
           end else if (escape3_level_zero) begin
@@ -1986,7 +2488,7 @@ module lane_vc1
 
     // Place one coefficient and check its position
     if (coefficient) begin
-      if (8'(ctx.position) + coefficient_run > 8'd63) begin
+      if (8'(ctx.position) + coefficient_run > position_limit) begin
         fault = 1'b1;
         fault_code = ERR_RUN;
       end else begin
@@ -1997,26 +2499,64 @@ module lane_vc1
       end
     end
 
-    // Next block, macroblock or row
+    // Next part, block or macroblock
     if (block_end && !fault) begin
-      if (ctx.stage != 3'd5) begin
+      if (inter_block) begin
+        if (parts_left != 4'd0) begin
+          next_ctx.work.block.parts = parts_left;
+          next_ctx.position = 7'd0;
+          next_ctx.phase = PH_AC;
+        end else begin
+          enter_block = 1'b1;
+        end
+      end else if (ctx.stage != 3'd5) begin
         next_ctx.stage = ctx.stage + 3'd1;
         next_ctx.phase = PH_DC;
       end else begin
-        next_ctx.col = ctx.col + 8'd1;
-        next_ctx.left_coded = {ctx.coded[3], ctx.coded[1]};
-        next_ctx.mquant = pquant;
-        next_ctx.stage = 3'd0;
-        if (ctx.col + 8'd1 == ctx.width) begin
-          if (ctx.region_open) begin
-            next_map_valid = 1'b1;
-            next_map = '{op: MAP_CLEAR, first: product_a[12:0], last: 13'(product_b - 17'd1), flags: 3'd0};
-          end
-          next_ctx.slice_parsed = 1'b1;
-          next_ctx.phase = PH_SKIP;
+        macroblock_end = 1'b1;
+      end
+    end
+
+    // First phase of the next coded inter block, or the end of the macroblock
+    if (enter_block && !fault) begin
+      if (!next_block_found) begin
+        macroblock_end = 1'b1;
+      end else begin
+        next_ctx.stage = next_block;
+        next_ctx.work.block.transform = block_transform;
+        next_ctx.work.block.parts = type_parts(block_transform);
+        next_ctx.position = 7'd0;
+        if (block_ttblk) begin
+          next_ctx.phase = PH_TTBLK;
+        end else if (block_transform == TT_4X4) begin
+          next_ctx.phase = PH_SUBBLKPAT;
+        end else if (block_halves && block_transform != TT_8X8) begin
+          next_ctx.phase = PH_HALVES;
         end else begin
-          next_ctx.phase = (ctx.fcm == FCM_FRAME && ctx.raw_fieldtx) ? PH_FIELDTX : PH_CBPCY;
+          next_ctx.phase = PH_AC;
         end
+      end
+    end
+
+    // Next macroblock or the end of the row
+    if (macroblock_end && !fault) begin
+      next_ctx.col = ctx.col + 8'd1;
+      next_ctx.left_coded = {ctx.coded[3], ctx.coded[1]};
+      next_ctx.mquant = pquant;
+      next_ctx.stage = 3'd0;
+      next_ctx.work = '0;
+      next_ctx.cbpcy = 6'd0;
+      if (ctx.col + 8'd1 == ctx.width) begin
+        if (ctx.region_open) begin
+          next_map_valid = 1'b1;
+          next_map = '{op: MAP_CLEAR, first: product_a[12:0], last: 13'(product_b - 17'd1), flags: 3'd0};
+        end
+        next_ctx.slice_parsed = 1'b1;
+        next_ctx.phase = PH_SKIP;
+      end else if (!intra) begin
+        next_ctx.phase = PH_MB_FLAGS;
+      end else begin
+        next_ctx.phase = (ctx.fcm == FCM_FRAME && ctx.coding.intra.raw_fieldtx) ? PH_FIELDTX : PH_CBPCY;
       end
     end
 
@@ -2026,7 +2566,7 @@ module lane_vc1
       next_ctx.phase = (ctx.unit_kind == KIND_SLICE) ? PH_SLICE_BEGIN : PH_FIRST_SLICE;
       if (ctx.unit_kind == KIND_SLICE) begin
         next_header_flag = 1'b0;
-        next_ctx.value = {1'b0, ctx.row};
+        next_ctx.work.header.value = {1'b0, ctx.row};
       end
     end
 
@@ -2053,6 +2593,9 @@ module lane_vc1
       end
       if (next_ctx.header_open && (ctx.unit_kind == KIND_FRAME || ctx.unit_kind == KIND_FIELD)) begin
         next_ctx.pic_state = PIC_REJECTED;
+      end
+      if (next_ctx.header_open && picture_unit) begin
+        next_ctx.coding.inter.mb_layer = 1'b0;
       end
       next_ctx.header_open = 1'b0;
       next_ctx.slice_ok = 1'b0;

@@ -2,6 +2,8 @@
 
 import pytest
 
+from model import vc1_tables
+
 from helpers import assert_clean, run_one
 from model.records import ERROR_CODES, FLAG_DISCONTINUITY, \
     FLAG_END_NOT_SEEN, FLAG_PARTLY_PARSED
@@ -119,7 +121,9 @@ def test_empty_first_slice_clears_nothing(with_row_zero):
     assert result.errors == []
     width = source.config.mb_width()
     assert result.maps[0].damaged_count() == (0 if with_row_zero else width)
-    assert result.maps[0].flags == FLAG_PARTLY_PARSED
+    # One-row P slices are parsed whole once P first rows are parsed, so only
+    # a model that skips them marks the picture partly parsed.
+    assert result.maps[0].flags == (0 if vc1_tables.PB_FIRST_ROW else FLAG_PARTLY_PARSED)
 
 
 def test_unit_ending_inside_slice_address():

@@ -368,6 +368,57 @@ module lane_vc1_tb;
     put_string("0000");
   endfunction
 
+
+  // Entry point with extended motion vectors, the variable-size transform and the explicit quantizer
+  function automatic void inter_entry_point();
+    put_string("0100001001001");
+    put_string("0");
+    put_string("0");
+    put_string("00");
+    stuff();
+  endfunction
+
+  // P frame header: PQINDEX 10, raw SKIPMB plane, MVTAB 0, CBPTAB 0
+  function automatic void p_header(input string mvrange, input string mvmode, input string transform);
+    put_string("0");
+    put_string("0");
+    put(5'd10, 5);
+    put_string("1");
+    put_string(mvrange);
+    put_string(mvmode);
+    put_string("00000");
+    put_string("0000");
+    put_string(transform);
+    put_string("0");
+    put_string("0");
+  endfunction
+
+  // B frame header: BFRACTION 1/2, PQINDEX 10, raw DIRECTMB and SKIPMB planes, 8x8 transform for the frame
+  function automatic void b_header(input string direct_plane);
+    put_string("10");
+    put_string("0");
+    put_string("000");
+    put(5'd10, 5);
+    put_string("1");
+    put_string("0");
+    put_string("1");
+    put_string(direct_plane);
+    put_string("00000");
+    put_string("0000");
+    put_string("100");
+    put_string("0");
+    put_string("0");
+  endfunction
+
+  // Intra macroblock of a P picture without coefficients: MVDATA intra, ACPRED, six zero DC codes
+  function automatic void p_intra_macroblock();
+    put_string("0");
+    put_string("001101");
+    put_string("0");
+    put_string("1111");
+    put_string("0000");
+  endfunction
+
   initial begin
     int mark;
     active = 1'b0;
@@ -792,6 +843,259 @@ module lane_vc1_tb;
     expect_map(MAP_CLOSE, 0, 0, 0);
     run_unit(8'h0A, 1'b0, 1'b0);
     finish_case("repeated header PTYPE skipped");
+
+
+    // P frame, one vector per macroblock, TTMB per macroblock, split inside the second macroblock
+    sequence_header(1'b0);
+    run_unit(8'h0F, 1'b0, 1'b0);
+    inter_entry_point();
+    run_unit(8'h0E, 1'b0, 1'b0);
+    p_header("0", "1", "0");
+    put_string("1");
+    put_string("0");
+    put_string("010");
+    put_string("00001");
+    put_string("10");
+    put_string("100");
+    put_string("0");
+    put_string("11");
+    put_string("1");
+    p_intra_macroblock();
+    put_string("0");
+    put_string("0111");
+    put_string("1010");
+    put_string("0000000000110");
+    put_string("10");
+    put_string("11");
+    put_string("0");
+    mark = unit_bits.size();
+    stuff();
+    expect_map(MAP_OPEN, 4, 3, 0);
+    expect_map_left(MAP_CLEAR, 0, 3, unit_bits.size() - mark);
+    run_split_unit(8'h0D, 40);
+    finish_case("P frame first row");
+
+    // P slice with TTMB per macroblock: block level 8x4, TTBLK 4x4 with SUBBLKPAT, macroblock level 4x8 with halves
+    put(9'd1, 9);
+    put_string("0");
+    put_string("0");
+    put_string("010");
+    put_string("000100");
+    put_string("0111");
+    put_string("11");
+    put_string("0");
+    put_string("11");
+    put_string("1");
+    put_string("010");
+    put_string("01");
+    for (int i = 0; i < 4; i++) begin
+      put_string("11");
+      put_string("0");
+    end
+    put_string("0");
+    put_string("010");
+    put_string("000100");
+    put_string("0010101");
+    put_string("11");
+    put_string("0");
+    put_string("11");
+    put_string("0");
+    put_string("11");
+    put_string("11");
+    put_string("0");
+    put_string("0");
+    put_string("010");
+    put_string("00001");
+    put_string("010");
+    put_string("1101");
+    put_string("11");
+    put_string("0");
+    put_string("1");
+    stuff();
+    expect_map(MAP_CLEAR, 4, 7, 0);
+    run_unit(8'h0B, 1'b0, 1'b0);
+    finish_case("P slice transform types");
+
+    // P slice whose 4x4 subblock runs past position 15
+    put(9'd2, 9);
+    put_string("0");
+    put_string("0");
+    put_string("010");
+    put_string("00001");
+    put_string("010");
+    put_string("1101");
+    put_string("1011");
+    put_string("0");
+    put_string("0010101");
+    put_string("0");
+    stuff();
+    expect_error(ERR_RUN, 8, 10);
+    run_unit(8'h0B, 1'b0, 1'b0);
+    finish_case("P subblock run past 15");
+
+    // Half-pel P frame with MVRANGE 1: long form, size class 5 and an intra macroblock with coded chroma
+    p_header("10", "001", "101");
+    put_string("0");
+    put_string("0000100100110");
+    put(17'h1_2345, 17);
+    put_string("0");
+    put_string("0000100100111");
+    put_string("1100110");
+    put_string("00001");
+    put_string("0");
+    put_string("11");
+    put_string("0");
+    put_string("11");
+    put_string("1");
+    put_string("0");
+    put_string("111");
+    put_string("1");
+    put_string("0001111");
+    put_string("1111");
+    put_string("00");
+    put_string("11");
+    put_string("0");
+    put_string("00");
+    put_string("0");
+    put_string("000000");
+    put_string("10");
+    stuff();
+    expect_map(MAP_CLOSE, 0, 0, 0);
+    expect_map(MAP_OPEN, 4, 3, 0);
+    expect_map(MAP_CLEAR, 0, 3, 0);
+    run_unit(8'h0D, 1'b0, 1'b0);
+    finish_case("P frame half-pel long form");
+
+    // P slice that ends inside the long form of MVDATA
+    put(9'd1, 9);
+    put_string("0");
+    put_string("0");
+    put_string("0000100100110");
+    put_string("10110");
+    stuff();
+    expect_error(ERR_TRUNCATED, 4, 11);
+    run_unit(8'h0B, 1'b0, 1'b0);
+    finish_case("P slice cut in MVDATA");
+
+    // P slice with an escape code as the second code of mode 1 in an inter block
+    put(9'd2, 9);
+    put_string("0");
+    put_string("0");
+    put_string("010");
+    put_string("00001");
+    put_string("11");
+    put_string("000001101");
+    put_string("1");
+    put_string("000001101");
+    put_string("1");
+    stuff();
+    expect_error(ERR_VLC, 8, 11);
+    run_unit(8'h0B, 1'b0, 1'b0);
+    finish_case("P escape in escape");
+
+    // P frame in mixed mode is not parsed: its rows clear as a whole with the flag
+    put_string("0");
+    put_string("0");
+    put(5'd10, 5);
+    put_string("1");
+    put_string("0");
+    put_string("01");
+    put_string("00000");
+    put_string("00000");
+    put_string("0000");
+    put_string("100");
+    put_string("0");
+    put_string("0");
+    put(32'hDEAD_BEEF, 32);
+    stuff();
+    expect_map(MAP_CLOSE, 0, 0, 0);
+    expect_map(MAP_OPEN, 4, 3, 0);
+    run_unit(8'h0D, 1'b0, 1'b0);
+    finish_case("P frame in mixed mode");
+
+    // B frame: direct skipped, direct with a block, skipped with BMVTYPE, interpolated with two vectors
+    b_header("00000");
+    put_string("11");
+    put_string("10");
+    put_string("00001");
+    put_string("11");
+    put_string("1");
+    put_string("01");
+    put_string("11");
+    put_string("00");
+    put_string("010");
+    put_string("11");
+    put_string("010");
+    put_string("0000000000110");
+    put_string("11");
+    put_string("0");
+    stuff();
+    expect_map(MAP_FLAG, 0, 0, 2);
+    expect_map(MAP_CLEAR, 0, 11, 0);
+    expect_map(MAP_CLOSE, 0, 0, 0);
+    expect_map(MAP_OPEN, 4, 3, 0);
+    expect_map(MAP_CLEAR, 0, 3, 0);
+    run_unit(8'h0D, 1'b0, 1'b0);
+    finish_case("B frame first row");
+
+    // B slice: intra, backward with a block, forward without coefficients, interpolated ending after its second vector
+    put(9'd1, 9);
+    put_string("0");
+    put_string("00");
+    put_string("001101");
+    put_string("0");
+    put_string("1111");
+    put_string("0000");
+    put_string("00");
+    put_string("010");
+    put_string("0");
+    put_string("00001");
+    put_string("11");
+    put_string("0");
+    put_string("00");
+    put_string("000011");
+    put_string("01");
+    put_string("10");
+    put_string("00");
+    put_string("010");
+    put_string("11");
+    put_string("000000");
+    put_string("11");
+    stuff();
+    expect_map(MAP_CLEAR, 4, 7, 0);
+    run_unit(8'h0B, 1'b0, 1'b0);
+    finish_case("B slice kinds");
+
+    // B slice with an escape mode 3 level of 0 in a direct macroblock
+    put(9'd2, 9);
+    put_string("0");
+    put_string("10");
+    put_string("00001");
+    put_string("000001101");
+    put_string("00");
+    put_string("1");
+    put_string("1");
+    put_string("00");
+    put_string("000");
+    put_string("0");
+    put_string("00");
+    stuff();
+    expect_error(ERR_LEVEL, 8, 13);
+    run_unit(8'h0B, 1'b0, 1'b0);
+    finish_case("B level 0");
+
+    // B frame with a coded DIRECTMB plane is not parsed
+    b_header("01000");
+    put(32'hCAFE_F00D, 32);
+    stuff();
+    expect_map(MAP_CLOSE, 0, 0, 0);
+    expect_map(MAP_OPEN, 4, 3, 0);
+    run_unit(8'h0D, 1'b0, 1'b0);
+    expect_map(MAP_FLAG, 0, 0, 2);
+    expect_map(MAP_CLEAR, 0, 11, 0);
+    expect_map(MAP_CLOSE, 0, 0, 0);
+    run_unit(8'h0A, 1'b0, 1'b0);
+    finish_case("B frame with a coded plane");
 
     if (failures == 0 && checked > 0) begin
       $display("PASS lane_vc1_tb: %0d records checked", checked);
