@@ -253,6 +253,16 @@ over capacity in the route check. No run has been routed in detail yet. The
      - not run
      - 1.85
      - reproduces l4-grt-2 exactly
+   * - l4-grt-5
+     - commit bb4c1a5, 120,501 cells, VC-1 P and B first rows parsed
+     - global route with repair, route check
+     - -3.83
+     - -8,554
+     - -0.55
+     - 15,990 edges (42,716 tracks)
+     - not run
+     - 1.99
+     - `Global route congestion <route_congestion.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

@@ -80,3 +80,9 @@ store's write path to one 64-bit word a cycle per lane, which removes 768 of
 the 1,280 wires at that crossing, and then to take the lane cells out of
 the FIFO column. Detailed routing is not run in the flow until global
 routing is clear, and the overflow and the slack stand in the pending list.
+
+The lanes then grew by about 2,000 cells each with the parsing of VC-1 P
+and B first rows (commit bb4c1a5, 120,501 cells). The same flow gives WNS
++0.26 ns and hold +0.10 ns after the clock tree, and on global routes after
+repair 15,990 gcell edges over capacity (42,716 tracks short), WNS -3.83 ns
+and hold -0.55 ns, so the congestion has grown with the lanes.
