@@ -174,6 +174,14 @@ register changes about 1.5 ns after the macro's edge, above the macros' input
 hold of 0.95 to 1.12 ns at the slow corner, and the read data (6.4 to 6.7 ns)
 still reaches its capture register with about 1.5 ns to spare.
 
+The clock tree stage takes the SRAM clock pins off the register tree before
+the tree is built. Each macro clock pin then gets a copy of its unit's root
+clock gate, with the same clock, enable and test enable, placed at the pin,
+so the macro's edge follows the gate's input instead of the tree below the
+gate. Trunk nets, which drive no register, and these branches are held to
+Metal4 and Metal5. At the slow corner the lead measures 0.79 to 1.02 ns, a
+little short of the 1.2 ns aimed at, and hold repair adds only 59 cells.
+
 Timing budget
 ~~~~~~~~~~~~~
 
