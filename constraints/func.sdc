@@ -54,6 +54,17 @@ set_input_delay {*}$reg_edge -min 0.0 $register_in
 set_output_delay {*}$reg_edge -max 18.0 $register_out
 set_output_delay {*}$reg_edge -min 0.0 $register_out
 
+# Scan ports
+# With scan_en at 0 the chain inputs reach no register, and each chain output carries the functional
+# value of its last flop, which nothing outside reads in this mode. Both are timed against the core
+# clock with no external delay, so that every port stays constrained.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max 0.0 $scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $scan_inputs
+set_output_delay {*}$core_edge -max 0.0 $scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $scan_outputs
+
 # Core reset
 # core_rst_n is asynchronous and reaches only the core reset synchronizer in this mode.
 # Bound its wire to one core period and leave the synchronizer to resolve the release.
