@@ -32,6 +32,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Scan ports outside scan test
+# In the functional and BIST modes scan_en is 0: the chain inputs reach no register and nothing outside
+# reads the chain outputs, so they get the core clock with no external delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # The committed feed points must match the ones the power grid stage places
 [[rebuilt]]
 committed = "signoff/supply_taps.toml"
