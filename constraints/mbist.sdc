@@ -55,13 +55,13 @@ set_output_delay {*}$reg_edge -min 0.0 $register_out
 
 # Scan ports
 # With scan_en at 0 the chain inputs reach no register, and each chain output carries the functional
-# value of its last flop, which nothing outside reads in this mode. Both are timed against the core
-# clock with no external delay, so that every port stays constrained.
+# value of its last flop, which nothing outside reads in this mode. Both get half the core period
+# outside the block, so that every port stays constrained.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max 0.0 $scan_inputs
+set_input_delay {*}$core_edge -max 3.9 $scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs
-set_output_delay {*}$core_edge -max 0.0 $scan_outputs
+set_output_delay {*}$core_edge -max 3.9 $scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 
 # Core reset

@@ -34,12 +34,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # Scan ports outside scan test
 # In the functional and BIST modes scan_en is 0: the chain inputs reach no register and nothing outside
-# reads the chain outputs, so they get the core clock with no external delay.
+# reads the chain outputs, so they get half the core period outside the block.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
