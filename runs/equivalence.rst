@@ -30,6 +30,11 @@ pins are allowed. These runs used the placed netlist of commit a2637c1
      - as 3, registers that no reset sets chosen after the reset, 30 minutes
      - undecided at the end of the budget
 
+The same check on the global-route netlist of commit d29227c, as CI runs
+it, also ended undecided (after 1,082 s); the checker suggests freeing the
+reference's unknown bits (``golden_x: dont_care``) and choosing the
+registers that no reset sets after the reset.
+
 No run found a difference, and none proved equality, so the check is listed
 as pending and CI runs it with a 20-minute budget, in which only an
 undecided end may pass while it is listed. The synthesis run does not write
