@@ -41,7 +41,9 @@ read_sdc -read_dir /opt/signoff constraints/flow.sdc
 # Keep the root clock gates, clock muxes and the reset bypass cells as written
 set_dont_touch [get_cells -hierarchical {*u_cell}]
 
-synthesize -effort high
+# Write the inner stages for the equivalence check
+# The stages guide the checker to the registers and words that the netlist took, and leave the netlist as it is.
+synthesize -effort high -stages $build_dir/stages
 report_design_area
 report_cell_usage -flat > $build_dir/synth_cells.rpt
 report_checks -path_count 5 > $build_dir/synth_timing.rpt
