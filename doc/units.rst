@@ -259,9 +259,13 @@ State store
 ~~~~~~~~~~~
 
 A lane asks with ``st_req_valid``, ``st_req_ready``, ``st_req_write``,
-``st_req_stream[4:0]`` and ``st_req_wdata[255:0]``. A read is answered by a
-one-cycle ``st_rsp_valid`` with ``st_rsp_data[255:0]``, which is all zeros when
-the stream's state-valid bit is clear. A write sets the state-valid bit. The
+``st_req_stream[4:0]`` and ``st_req_wdata[63:0]``. A write hands the state over
+one 64-bit word a cycle: word 0 (bits 63:0) with the request, and words 1 to 3
+in the three cycles after the grant, while the lane holds its state. The write
+bus is a quarter of the state word so that only 256 wires from the lanes reach
+the store beside its macro. A read is answered by a one-cycle ``st_rsp_valid``
+with ``st_rsp_data[255:0]``, which is all zeros when the stream's state-valid
+bit is clear. A write sets the state-valid bit. The
 store clears a stream's state-valid bit when its enable rises, and all of
 them at core reset and BIST end.
 

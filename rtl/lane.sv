@@ -13,7 +13,7 @@ module lane
   input  logic                  st_req_ready,
   output logic                  st_req_write,
   output logic [4:0]            st_req_stream,
-  output logic [STATE_BITS-1:0] st_req_wdata,
+  output logic [STATE_WORD_BITS-1:0] st_req_wdata,
   input  logic                  st_rsp_valid,
   input  logic [STATE_BITS-1:0] st_rsp_data,
   output logic                  map_valid,
@@ -36,6 +36,7 @@ module lane
     START,
     RUN,
     STORE,
+    STORE_WORDS,
     RELEASE
   } lane_state_t;
 
@@ -47,6 +48,8 @@ module lane
   logic [4:0]  last_stream;
   logic        last_valid;
   logic [1:0]  quiet_cycles;
+  logic [1:0]  store_word;
+  logic [STATE_BITS-1:0] store_state;
 
   // Window
   logic        window_restore;
@@ -213,7 +216,17 @@ module lane
   assign st_req_valid = (state == LOAD_REQUEST) || (state == STORE);
   assign st_req_write = state == STORE;
   assign st_req_stream = descriptor.stream;
-  assign st_req_wdata = {window, window_count[5:0], 1'b0, within_unit, ctx_out};
+  assign store_state = {window, window_count[5:0], 1'b0, within_unit, ctx_out};
+
+  // Hand the state over one word a cycle, word 0 with the request
+  always_comb begin
+    case (store_word)
+      2'd0: st_req_wdata = store_state[63:0];
+      2'd1: st_req_wdata = store_state[127:64];
+      2'd2: st_req_wdata = store_state[191:128];
+      default: st_req_wdata = store_state[255:192];
+    endcase
+  end
 
   assign seg_done = state == RELEASE;
   assign seg_done_stream = descriptor.stream;
@@ -229,6 +242,7 @@ module lane
       last_stream <= 5'd0;
       last_valid <= 1'b0;
       quiet_cycles <= 2'd0;
+      store_word <= 2'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -298,6 +312,15 @@ module lane
           if (st_req_ready) begin
             last_stream <= descriptor.stream;
             last_valid <= 1'b1;
+            store_word <= 2'd1;
+            state <= STORE_WORDS;
+          end
+        end
+
+        // The store takes words 1 to 3 in the three cycles after the grant
+        STORE_WORDS: begin
+          store_word <= store_word + 2'd1;
+          if (store_word == 2'd3) begin
             state <= RELEASE;
           end
         end

@@ -154,7 +154,7 @@ module orthoclase_sed
   logic [LANES-1:0]                 st_req_ready;
   logic [LANES-1:0]                 st_req_write;
   logic [LANES-1:0][4:0]            st_req_stream;
-  logic [LANES-1:0][STATE_BITS-1:0] st_req_wdata;
+  logic [LANES-1:0][STATE_WORD_BITS-1:0] st_req_wdata;
   logic [LANES-1:0]                 st_rsp_valid;
   logic [STATE_BITS-1:0]            st_rsp_data;
   logic                             state_busy;

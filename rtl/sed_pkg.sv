@@ -7,6 +7,7 @@ package sed_pkg;
   localparam int MB_BITS = 13;
   localparam int MB_LIMIT = 8192;
   localparam int STATE_BITS = 256;
+  localparam int STATE_WORD_BITS = 64;
   localparam int ENGINE_CTX_BITS = 216;
 
   // Standards

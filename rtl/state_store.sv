@@ -11,7 +11,7 @@ module state_store
   output logic [LANES-1:0]               st_req_ready,
   input  logic [LANES-1:0]               st_req_write,
   input  logic [LANES-1:0][4:0]          st_req_stream,
-  input  logic [LANES-1:0][STATE_BITS-1:0] st_req_wdata,
+  input  logic [LANES-1:0][STATE_WORD_BITS-1:0] st_req_wdata,
   output logic [LANES-1:0]               st_rsp_valid,
   output logic [STATE_BITS-1:0]          st_rsp_data,
   input  logic [STREAMS_PER_LANE*LANES-1:0] enable_rise,
@@ -32,7 +32,7 @@ module state_store
   logic                  op_known;
   logic [4:0]            op_stream;
   logic [LANES-1:0]      op_lane;
-  logic [STATE_BITS-1:0] op_wdata;
+  logic [STATE_WORD_BITS-1:0] op_wdata;
 
   // Arbitration
   logic             can_grant;
@@ -40,7 +40,8 @@ module state_store
   logic             granted;
   logic             grant_write;
   logic [4:0]       grant_stream;
-  logic [STATE_BITS-1:0] grant_wdata;
+  logic [STATE_WORD_BITS-1:0] grant_wdata;
+  logic [STATE_WORD_BITS-1:0] lane_wdata;
 
   assign can_grant = !bist.active && (!issue_active || issue_word == 2'(WORDS - 1));
 
@@ -67,6 +68,17 @@ module state_store
         grant_write = grant_write | st_req_write[lane];
         grant_stream = grant_stream | st_req_stream[lane];
         grant_wdata = grant_wdata | st_req_wdata[lane];
+      end
+    end
+  end
+
+  // Select the word of the lane under way
+  // A writing lane hands over word 0 with its request and words 1 to 3 in the next three cycles.
+  always_comb begin
+    lane_wdata = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (op_lane[lane]) begin
+        lane_wdata = lane_wdata | st_req_wdata[lane];
       end
     end
   end
@@ -115,6 +127,7 @@ module state_store
     end else if (issue_active) begin
       issue_active <= issue_word != 2'(WORDS - 1);
       issue_word <= issue_word + 2'd1;
+      op_wdata <= lane_wdata;
     end
   end
 
@@ -123,7 +136,7 @@ module state_store
   logic [MACROS-1:0][63:0] ram_rdata;
   logic [63:0]             issue_wdata;
 
-  assign issue_wdata = op_wdata[issue_word*64 +: 64];
+  assign issue_wdata = op_wdata;
 
   // Skip the macro on a read of an invalid stream, whose answer is zeros.
   for (genvar j = 0; j < MACROS; j++) begin : g_ram

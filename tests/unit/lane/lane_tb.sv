@@ -16,7 +16,9 @@ module lane_tb;
   logic                  st_req_ready;
   logic                  st_req_write;
   logic [4:0]            st_req_stream;
-  logic [STATE_BITS-1:0] st_req_wdata;
+  logic [STATE_WORD_BITS-1:0] st_req_wdata;
+  logic [1:0]            store_word;
+  logic [4:0]            store_stream;
   logic                  st_rsp_valid;
   logic [STATE_BITS-1:0] st_rsp_data;
   logic                  map_valid;
@@ -98,17 +100,25 @@ module lane_tb;
       st_req_ready <= 1'b0;
       st_rsp_valid <= 1'b0;
       response_delay <= 3'd0;
+      store_word <= 2'd0;
     end else begin
       st_req_ready <= ($urandom % 4) != 0;
       st_rsp_valid <= 1'b0;
       if (st_req_valid && st_req_ready) begin
         if (st_req_write) begin
-          store[st_req_stream] <= st_req_wdata;
+          store[st_req_stream][63:0] <= st_req_wdata;
           store_valid[st_req_stream] <= 1'b1;
+          store_stream <= st_req_stream;
+          store_word <= 2'd1;
         end else begin
           response_delay <= 3'd4;
           response_stream <= st_req_stream;
         end
+      end
+      // Take words 1 to 3 in the three cycles after a write's grant
+      if (store_word != 2'd0) begin
+        store[store_stream][store_word * 64 +: 64] <= st_req_wdata;
+        store_word <= store_word + 2'd1;
       end
       if (response_delay == 3'd1) begin
         st_rsp_valid <= 1'b1;

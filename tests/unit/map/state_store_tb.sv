@@ -17,7 +17,8 @@ module state_store_tb;
   logic [LANES-1:0]                 st_req_ready;
   logic [LANES-1:0]                 st_req_write;
   logic [LANES-1:0][4:0]            st_req_stream;
-  logic [LANES-1:0][STATE_BITS-1:0] st_req_wdata;
+  logic [LANES-1:0][STATE_WORD_BITS-1:0] st_req_wdata;
+  logic [LANES-1:0][STATE_BITS-1:0] lane_state;
   logic [LANES-1:0]                 st_rsp_valid;
   logic [STATE_BITS-1:0]            st_rsp_data;
   logic [STREAMS-1:0]               enable_rise;
@@ -81,7 +82,7 @@ module state_store_tb;
       for (int l = 0; l < LANES; l++) begin
         if (st_req_valid[l] && st_req_ready[l]) begin
           if (st_req_write[l]) begin
-            model_state[st_req_stream[l]] = st_req_wdata[l];
+            model_state[st_req_stream[l]] = lane_state[l];
             model_valid[st_req_stream[l]] = 1'b1;
           end else begin
             lane_expect[l] = model_valid[st_req_stream[l]] ? model_state[st_req_stream[l]] : '0;
@@ -113,7 +114,8 @@ module state_store_tb;
     st_req_valid[lane] = 1'b1;
     st_req_write[lane] = write;
     st_req_stream[lane] = 5'(stream);
-    st_req_wdata[lane] = write ? random_state() : '0;
+    lane_state[lane] = write ? random_state() : '0;
+    st_req_wdata[lane] = lane_state[lane][63:0];
     #1;
     while (!st_req_ready[lane]) begin
       @(negedge clk);
@@ -121,6 +123,15 @@ module state_store_tb;
     end
     @(negedge clk);
     st_req_valid[lane] = 1'b0;
+
+    // Hand over words 1 to 3 in the three cycles after the grant
+    if (write) begin
+      for (int word = 1; word < STATE_BITS / STATE_WORD_BITS; word++) begin
+        st_req_wdata[lane] = lane_state[lane][word * STATE_WORD_BITS +: STATE_WORD_BITS];
+        @(negedge clk);
+      end
+    end
+    st_req_wdata[lane] = '0;
     if (!write) begin
       while (!st_rsp_valid[lane]) begin
         @(negedge clk);
@@ -142,6 +153,7 @@ module state_store_tb;
     st_req_write = '0;
     st_req_stream = '0;
     st_req_wdata = '0;
+    lane_state = '0;
     enable_rise = '0;
     bist_end = 1'b0;
     bist = '0;
