@@ -84,7 +84,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +sram_fault_a=3FF",
       "+test=errors_mpeg2",
       "+test=errors_vc1",
       "+test=ordering",

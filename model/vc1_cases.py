@@ -297,4 +297,13 @@ def rule_streams():
         add("Clean P and B first rows, mixed and coded planes left out",
             writer(135, gop="PPBB", vstransform=1, pb_raw_planes=0.5,
                    p_mv_modes=["mixed", "1mv"]).stream(4))
+        add("Clean P and B first rows at a coarse explicit quantizer",
+            writer(136, gop="IPBPB", vstransform=1, pqindex=20,
+                   rows_per_slice=2, **PARSED_PB).stream(4))
+    add("Clean implicit quantizer at PQINDEX 20",
+        writer(137, quantizer=0, pqindex=20, gop="IPB",
+               **PARSED_PB).stream(3))
+    add("Clean implicit quantizer at PQINDEX 30",
+        writer(138, quantizer=0, pqindex=30, gop="IPB",
+               **PARSED_PB).stream(3))
     return streams

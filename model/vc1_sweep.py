@@ -31,6 +31,21 @@ class Vc1SweepWriter(Vc1Writer):
         writer.put(transdctab, 1)
         picture["transdctab"] = transdctab
 
+    def pick_ttmbf(self):
+        return self.cycle("ttmbf", [0, 0, 0, 1])
+
+    def pick_ttfrm(self):
+        return self.cycle("ttfrm", [0, 1, 2, 3])
+
+    def pick_transform(self, name, number, table):
+        return self.cycle((name, number), list(table.by_value))
+
+    def pick_halves(self):
+        return self.cycle("halves", [3, 1, 2])
+
+    def pick_subblocks(self, number):
+        return self.cycle(("subblkpat", number), list(range(1, 16)))
+
     def dc(self, writer, picture, chroma, pquant):
         high = picture["transdctab"]
         table = {(0, 0): tables.DC_LUMA_LOW, (1, 0): tables.DC_CHROMA_LOW,
@@ -167,4 +182,12 @@ def sweep_streams(offset=0):
          join(sweep_writer(seed + 5, gop="IPB", interlace=1,
                            field_pictures=True, refdist_flag=1,
                            **wide(5, 64)).stream(3))),
+    ] + [
+        ("P and B first rows, PQINDEX {}, every transform type code"
+         .format(pqindex),
+         join(sweep_writer(seed + 6 + number, gop="IPBPB", pqindex=pqindex,
+                           vstransform=1, pb_raw_planes=1.0,
+                           p_mv_modes=["1mv", "1mv_half", "bilinear"],
+                           **wide(6 + number)).stream(5)))
+        for number, pqindex in enumerate([3, 8, 20])
     ]

@@ -398,13 +398,13 @@ class Vc1Writer:
         if config.dquant:
             self.vopdquant(writer, picture)
         if config.vstransform and picture.get("parsed_header"):
-            ttmbf = self.random.getrandbits(1)
+            ttmbf = self.pick_ttmbf()
             if fault and fault.kind == "subblock_run":
                 ttmbf = 0
             writer.put(ttmbf, 1)
             picture["ttmbf"] = ttmbf
             if ttmbf:
-                picture["ttfrm"] = self.random.getrandbits(2)
+                picture["ttfrm"] = self.pick_ttfrm()
                 writer.put(picture["ttfrm"], 2)
         elif config.vstransform:
             writer.put(1, 1)
@@ -758,6 +758,22 @@ class Vc1Writer:
         writer.put_code(tables.CBPCY_P[picture["cbptab"]].encode(pattern))
         return coded
 
+    # Transform type choices, which the table sweep steps through in turn
+    def pick_ttmbf(self):
+        return self.random.getrandbits(1)
+
+    def pick_ttfrm(self):
+        return self.random.getrandbits(2)
+
+    def pick_transform(self, name, number, table):
+        return self.random.choice(list(table.by_value))
+
+    def pick_halves(self):
+        return self.random.choice([3, 3, 1, 2])
+
+    def pick_subblocks(self, number):
+        return self.random.randrange(1, 16)
+
     def inter_blocks(self, writer, picture, state, coded, fault):
         transform = dict(first=True, level=True,
                          table=tables.transform_table(self.pquant()),
@@ -767,7 +783,7 @@ class Vc1Writer:
                 tables.TTFRM_TYPES[picture["ttfrm"]]
         else:
             table = tables.TTMB[transform["table"]]
-            value = self.random.choice(list(table.by_value))
+            value = self.pick_transform("ttmb", transform["table"], table)
             if fault and fault.kind == "subblock_run":
                 kind = tables.TRANSFORM_TYPES[[0, 3, 6, 7][fault.value]]
                 value = kind + (False,)
@@ -786,14 +802,14 @@ class Vc1Writer:
         transform["first"] = False
         if not transform["frame"] and not first and not transform["level"]:
             table = tables.TTBLK[number]
-            kind, halves = rand.choice(list(table.by_value))
+            kind, halves = self.pick_transform("ttblk", number, table)
             writer.put_code(table.encode((kind, halves)))
         if kind in ("8x4", "4x8") and (transform["frame"] or (
                 transform["level"] and not first)):
-            halves = rand.choice([3, 3, 1, 2])
+            halves = self.pick_halves()
             writer.put_code(tables.SUBBLKPAT_HALVES.encode(halves))
         if kind == "4x4":
-            subblocks = rand.randrange(1, 16)
+            subblocks = self.pick_subblocks(number)
             if fault:
                 subblocks |= 8
             writer.put_code(tables.SUBBLKPAT[number].encode(subblocks))

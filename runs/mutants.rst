@@ -15,6 +15,10 @@ which run now catches each survivor, or why none can.
      - Draw
      - Change
      - Caught by
+   * - 1
+     - all
+     - rtl/mbist_ctrl.sv:115: bit 0 of a constant inverted in 'BIST_CLEAR: begin', in the logic of g_bank[0].u_map_bank.u_ram.u_port_a.bist
+     - Idle run, and the extra run with ``+sram_fault_a=010``: bank 0's wrapper keeps ``clear`` through the march, so its failing macro is not named. In the third run the rule for RAM-only changes set it aside.
    * - 3
      - all
      - rtl/map_crossbar.sv:61: the value after 'older[first][second] <= slot_valid[first];' inverted, in the logic of u_map_crossbar.older
@@ -46,7 +50,7 @@ which run now catches each survivor, or why none can.
    * - 27
      - all
      - rtl/sram_2p_512x32.sv:92: g_lane[2].u_slice_fifo.u_ram.u_port_a.bist_fail stuck at 0 in 'a_fail || b_fail', in the logic of g_lane[2].u_slice_fifo.u_ram.bist_fail
-     - None. Only a failing macro shows it, and no macro fails in simulation.
+     - Idle run: the SRAM models hold one port A read bit of every macro, and BIST must name all ten, so lane 2's slice FIFO goes missing from the mask. The extra run with ``+sram_fault_a=004`` shows it alone.
    * - 28
      - all
      - rtl/clock_enable_hold.sv:22: '|history_q' inverted, in the logic of u_front_clock_gate.enable
@@ -119,3 +123,68 @@ idle power, so no port-level test reaches the bar with this draw.
 The run was made on the committed RTL with the bench, model and cases of
 this change, because the VC-1 lane in the working tree was being reworked
 at the time and did not build from ``design.json``.
+
+Third run
+---------
+
+The bench could not make a macro fail, because it stays at the ports. The
+SRAM models in ``tb/models/`` now wrap the kit's behavioural cores and hold
+one read data bit of the macros that the plusargs ``+sram_fault_a`` and
+``+sram_fault_b`` name, by the numbering of the ``BIST`` failing mask. The
+idle run is given ``+sram_fault_a=3FF`` and ends with a BIST that must name
+all ten macros. Twelve extra runs of ``test=bist_fault`` make each macro
+fail alone on port A and the two-port macros fail on port B. The sign-off
+configuration lists these models as the macros' models and the extra runs
+as a second bench.
+
+A force inside the design was tried first and dropped: a force on the
+macro's pin names a path that the flattened mutant netlist does not have,
+so that bench did not build there.
+
+Mutants 27 and 1 were also applied by hand to a copy of the RTL. With port
+A's fail flag held at 0 in every two-port wrapper, the idle run fails
+(``BIST reads 0x0001f002 at its end, expected 0x0003ff02``) and so does the
+run with ``+sram_fault_a=004``, while the port B run and the BIST run pass.
+With a second controller whose ``BIST_CLEAR`` label reads as ``BIST_IDLE``
+driving bank 0 alone, the idle run reads ``0x0003ef02`` and the run with
+``+sram_fault_a=010`` reads ``0x00000006``, while the run for bank 1 passes.
+
+The draw was renumbered, because two mutants were set aside under the rule
+for RAM-only changes (the ``BIST_CLEAR`` constant among them) and redrawn.
+One new survivor came up, in lane 0's VC-1 SUBBLKPAT table, where the hit
+of the code for pattern 8 was inverted. The tables case did not reach that
+code in lane 0, so the VC-1 table sweep now steps through every TTMB, TTBLK and
+SUBBLKPAT code of all three quantizer classes in P and B first rows
+(PQINDEX 3, 8 and 20), and the tables run catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - Second run
+     - Third run
+   * - All modules
+     - 26 of 30
+     - 25
+     - 27
+   * - Control logic
+     - 14 of 20
+     - 15
+     - 16
+
+Both draws pass with the design's own bench alone, so the extra runs are not
+needed to reach the bars. The survivors of the third run are 10, 13 and 31
+over all modules (8, 11 and 28 of the first table, same changes), and 93,
+108, 109 and 110 in control logic (93, 107, 108 and 109 of the first table).
+The twelve bench runs took 29.6 s in Verilator, and the extra runs about
+0.7 s each.
+
+Fourth run
+----------
+
+The lanes then began to hand their state to the store in 64-bit words. The
+same bench, with the fault models and the extra runs, on that RTL: bench
+16 of 16 items, mutants 27 of 30 over all modules and 16 of 20 in control
+logic, with the same survivors as the third run (sign-off run of the bench
+and mutants, 940 s for the mutants). The workload figure is 2,328 Mb/s.

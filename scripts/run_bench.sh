@@ -9,9 +9,9 @@ top=orthoclase_sed_tb
 simulators=${SIMULATORS:-"verilator simulator"}
 extra_args=${BENCH_ARGS:-}
 
-runs=(
+default_runs=(
   "+test=workload"
-  "+test=idle"
+  "+test=idle +sram_fault_a=3FF"
   "+test=errors_mpeg2"
   "+test=errors_vc1"
   "+test=ordering"
@@ -23,6 +23,11 @@ runs=(
   "+test=registers"
   "+test=tables"
 )
+if [[ -n ${BENCH_RUNS:-} ]]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+else
+  runs=("${default_runs[@]}")
+fi
 
 # Design sources: design.json when it exists, else the package first and the rest of rtl/
 if [[ -n ${RTL_FILES:-} ]]; then
@@ -40,9 +45,9 @@ bench_files=(tb/orthoclase_sed_tb.sv)
 # Kit models of the SRAM macros and cells, taken only where the RTL instantiates them
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 library_files=(
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

@@ -127,6 +127,11 @@ module orthoclase_sed_tb;
   int unsigned random_state = 32'h2545_F491;
   real watchdog_us = 4000.0;
 
+  // Macros that the SRAM models fail, from the same plusargs that the models read
+  logic [31:0] faulty_port_a = '0;
+  logic [31:0] faulty_port_b = '0;
+  logic [BIST_MACROS-1:0] faulty_macros = '0;
+
   // Pass and fail
   bit failed = 1'b0;
 
@@ -905,6 +910,21 @@ module orthoclase_sed_tb;
       reg_expect(ADDR_STREAM_CFG + 12'(4 * stream), {30'h0, stream_config[stream]}, $sformatf("STREAM_CFG[%0d]", stream));
     if (records_received != records_before) fail("a record came out while idle");
     note("4000 idle cycles with no output");
+
+    // Run BIST on the idle block when the SRAM models hold faults
+    if (faulty_macros != '0) begin
+      note($sformatf("BIST with faults in%s", bist_failures(32'(faulty_macros) << 8)));
+      bist_expect(faulty_macros);
+      reg_expect(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS after BIST");
+    end
+  endtask
+
+  // BIST from reset alone, for the runs that make macros fail
+  task automatic test_bist_fault();
+    note($sformatf("BIST with faults in%s", bist_failures(32'(faulty_macros) << 8)));
+    bist_expect(faulty_macros);
+    reg_expect(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS after BIST");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after BIST");
   endtask
 
   // Wait until a share of the case's beats has been taken
@@ -1122,8 +1142,9 @@ module orthoclase_sed_tb;
   endfunction
 
   // Start BIST from idle and wait for its end, checking that input stays closed
-  task automatic bist_expect_pass();
+  task automatic bist_expect(input logic [BIST_MACROS-1:0] failing);
     logic [31:0] value;
+    logic [31:0] expected;
     real last_active_ns;
     longint start_cycle;
     reg_write(ADDR_BIST, 32'h1);
@@ -1146,8 +1167,10 @@ module orthoclase_sed_tb;
       #(1000.0);
     end
     ready_watch = 1'b0;
-    if (value !== 32'h6)
-      fail($sformatf("BIST reads 0x%h at its end, expected done and pass; failing macros:%s", value, bist_failures(value)));
+    expected = failing == '0 ? 32'h6 : (32'h2 | (32'(failing) << 8));
+    if (value !== expected)
+      fail($sformatf("BIST reads 0x%h at its end, expected 0x%h; failing macros:%s, expected:%s", value, expected,
+                     bist_failures(value), bist_failures(expected)));
     if (ready_seen_ns >= 0.0 && ready_seen_ns < last_active_ns)
       fail($sformatf("in_tready high at %0.1f ns while BIST was active", ready_seen_ns));
 
@@ -1156,7 +1179,8 @@ module orthoclase_sed_tb;
         || (core_cycle - start_cycle) * 100 > BIST_CYCLES * (100 + BIST_SLACK_PERCENT))
       fail($sformatf("BIST took about %0d cycles, not within %0d%% of %0d", core_cycle - start_cycle,
                      BIST_SLACK_PERCENT, BIST_CYCLES));
-    note($sformatf("BIST passed in about %0d cycles", core_cycle - start_cycle));
+    note($sformatf("BIST %s in about %0d cycles", failing == '0 ? "passed" : {"named", bist_failures(expected)},
+                   core_cycle - start_cycle));
   endtask
 
   task automatic test_bist();
@@ -1166,7 +1190,7 @@ module orthoclase_sed_tb;
     // BIST from an idle block
     reg_write(ADDR_IRQ_ENABLE, 32'h4);
     note("BIST from idle");
-    bist_expect_pass();
+    bist_expect(faulty_macros);
     reg_expect(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS after BIST");
     repeat (4) @(posedge reg_clk);
     if (!reg_irq) fail("reg_irq low after BIST done with its enable set");
@@ -1219,7 +1243,7 @@ module orthoclase_sed_tb;
     wait (driver_done);
     wait_for_quiet();
     note($sformatf("%0d records drained", records_received));
-    bist_expect_pass();
+    bist_expect(faulty_macros);
   endtask
 
   task automatic test_backpressure();
@@ -1446,6 +1470,9 @@ module orthoclase_sed_tb;
     void'($value$plusargs("cases=%s", case_root));
     keep_going = $test$plusargs("keep_going");
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sram_fault_a=%h", faulty_port_a));
+    void'($value$plusargs("sram_fault_b=%h", faulty_port_b));
+    faulty_macros = BIST_MACROS'(faulty_port_a | faulty_port_b);
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
     clear_received();
@@ -1467,6 +1494,7 @@ module orthoclase_sed_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "backpressure": test_backpressure();
       "registers": test_registers();
       default: fail({"unknown test ", test_name});

@@ -71,6 +71,13 @@ def test_vc1_coefficients_complete(sweeps):
         assert missing(sweeps[0], table, ("escape",)) == set()
 
 
+@pytest.mark.parametrize("name", ["TTMB", "TTBLK", "SUBBLKPAT"])
+def test_vc1_transform_types_complete(sweeps, name):
+    for number, table in enumerate(getattr(vc1_tables, name)):
+        print(name, "table", number)
+        assert missing(sweeps[0], table) == set()
+
+
 def test_overflow_gives_one_run_a_slice():
     for name, data in mpeg2_cases.overflow_streams():
         results, dropped = run(split(0, data), {0: MPEG2}, 0, {})

@@ -26,11 +26,22 @@ def codes(result):
          rows_per_slice=2, escape_share=0.3),
     dict(dquant=2, interlace=1, field_pictures=True, refdist_flag=1,
          gop="IP", escape_share=0.3, repeat_header=True),
+    dict(quantizer=0, pqindex=20, gop="IPB", pb_raw_planes=1.0),
+    dict(quantizer=0, pqindex=30, gop="IPB", pb_raw_planes=1.0),
+    dict(pqindex=20, gop="IPBPB", vstransform=1, pb_raw_planes=1.0),
 ])
 def test_quantizer_and_picture_syntax_is_clean(settings):
     print("clean VC-1 stream with", settings)
     source = writer(11, **settings)
     assert_clean(run_one(join(source.stream(8)), VC1))
+
+
+def test_implicit_quantizer_follows_the_standard():
+    print("implicit PQINDEX to PQUANT table")
+    # SMPTE 421M, the implicit quantizer translation: 1 to 8 map to
+    # themselves, 9 to 28 step down by 3, then 27, 29 and 31.
+    expected = [0] + list(range(1, 9)) + list(range(6, 26)) + [27, 29, 31]
+    assert vc1_tables.IMPLICIT_QUANT == expected
 
 
 def test_b_fields_are_clean():
