@@ -13,13 +13,14 @@ UNCONSTRAINED = re.compile(r"There (?:are|is) (\d+) unconstrained endpoints?\.")
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: log_check.py BUILD_DIR")
+    if len(sys.argv) < 2:
+        print("usage: log_check.py BUILD_DIR [STAGE ...]")
         return 2
     build = sys.argv[1]
+    stages = sys.argv[2:] or ["floorplan", "scan", "pdn", "place", "cts", "grt"]
     failures = 0
 
-    for stage in ("floorplan", "scan", "pdn", "place", "cts", "grt"):
+    for stage in stages:
         path = os.path.join(build, stage + ".log")
         print("Checking %s" % path)
         if not os.path.isfile(path):
