@@ -6,7 +6,7 @@ BUILD := build/flow
 export FLOW_BUILD := $(BUILD)
 
 RTL := rtl/sed_pkg.sv $(filter-out rtl/sed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SETTINGS := flow/settings.tcl constraints/flow.sdc
+SETTINGS := flow/settings.tcl flow/regions.tcl constraints/flow.sdc
 HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Run a stage only when the content of its inputs has changed
@@ -26,10 +26,10 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place cts grt droute final gds check-floorplan check-logs check-route early equivalence signoff
+.PHONY: flow synth floorplan scan pdn place cts grt droute final views gds check-floorplan check-logs check-route check-droute early equivalence signoff
 
-# Synthesis through global routing at full size, with the floorplan, log and route checks
-flow: check-floorplan check-logs check-route
+# Synthesis through detailed routing at full size, with the floorplan, log and route checks
+flow: check-floorplan check-logs check-route check-droute
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl constraints/flow.sdc,$(BUILD)/synth.v,$(SYNTHESIZE) $(BUILD))
@@ -68,20 +68,28 @@ GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
 	$(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 
+# Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner
+views: final
+	$(call stage,views_slow,$(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_slow.lib,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call stage,views_fast,$(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_fast.lib,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+
 gds: final
 	$(call stage,gds,$(BUILD)/final.def scripts/def_to_gds.py,$(BUILD)/final.gds,$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/final.def $(BUILD)/final.gds --lyt $(PLATFORM)/sg13g2.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)))
 
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
-check-logs: grt
-	$(CHECK_LOGS) $(BUILD)
+check-logs: droute
+	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt droute
 
 check-route: grt
 	python3 scripts/route_check.py $(BUILD)/grt_congestion_repair.rpt $(BUILD)/grt.log signoff/pending
 
-# Gate-level checks, on the routed netlist when there is one, else on the placed one
-NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/place.v),$(BUILD)/final.v)
+check-droute: droute
+	python3 scripts/droute_check.py $(BUILD)/droute_drc.rpt $(BUILD)/droute.log signoff/pending
+
+# Gate-level checks, on the latest layout netlist
+NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/route.v),$(wildcard $(BUILD)/place.v),$(BUILD)/final.v)
 
 .PHONY: scan-sim reset-xcheck
 
@@ -109,12 +117,12 @@ clock-tree:
 physical-checks: idle-power ir-drop hold-area clock-tree
 
 # Equivalence of the last layout netlist with the RTL, scan held off
-equivalence: grt
-	$(EQUIVALENCE) $(BUILD)/grt.v signoff/pending
+equivalence: droute
+	$(EQUIVALENCE) $(BUILD)/route.v signoff/pending
 
 # Full sign-off from a clean checkout: layout to GDS, the sign-off command in every mode, and the
 # project's own checks
-signoff: gds scan-sim reset-xcheck physical-checks
+signoff: gds views scan-sim reset-xcheck physical-checks
 	signoff run signoff/orthoclase_sed.toml --out build/signoff
 
 # Early sign-off on the placed layout
@@ -135,7 +143,7 @@ cases:
 	python3 model/make_cases.py
 
 signoff-bench:
-	signoff run signoff/orthoclase_sed.toml --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run signoff/orthoclase_sed.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Continuous integration: model, bench sign-off, flow at full size, early sign-off and gate-level checks
 ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence

@@ -241,8 +241,8 @@ The outline is a rectangle about 1.3:1, wider than tall. Utilization is
 standard-cell area over core area less the macros' LEF area, measured at the
 first legal placement of the scan netlist, and starts at 62%. The floorplan
 script takes the synthesized cell area with every flop at its scan size
-(1.69 mm2), allows 9% for growth at placement, and sizes the core for 62% of
-what the macros leave: 1.40 + 1.84 / 0.62 = 4.38 mm2, or 2383 x 1837 um
+(1.74 mm2), allows 9% for growth at placement, and sizes the core for 62% of
+what the macros leave: 1.40 + 1.90 / 0.62 = 4.46 mm2, or 2405 x 1856 um
 (1.30:1) in whole rows and sites. The outline is fixed at RTL freeze from the
 measured area.
 
@@ -255,35 +255,46 @@ Zones from west to east:
      - Width (um)
      - Contents
    * - Input
-     - 254
-     - Stream pins at mid-height, scanner and dispatcher, register port
-       and BIST controller at the north end, FIFO write logic
+     - 76
+     - Stream pins at mid-height and the input logic that the FIFO column
+       has no room for
    * - FIFO column
      - 685
      - The error queue at the south end with its pins facing north into a
        91 um band, then the two slice FIFO pairs, each facing a 76 um
-       channel
+       channel. The rows that the macros leave free hold the scanner, the
+       dispatcher, the registers and the BIST controller.
    * - Lanes
-     - 658
-     - Two lane-pair regions, a 29 um read gap on the west side and a 21 um
-       strip for the bank arbiters and the state store write mux on the east
-       side
+     - 859
+     - Two lane-pair regions in equal bands, a 29 um read gap on the west
+       side and a 33 um strip for the crossbar on the east side
    * - Bank column
      - 784
-     - Banks 0 and 1 facing each other, the state macro facing down into its
-       own channel, banks 2 and 3 facing each other, with the bank logic,
-       crossbar and report formatter in the three 333 um channels
+     - Banks 0 and 1 facing a 401 um channel that holds their logic and the
+       report transmitter, the state macro facing down into a 249 um channel
+       that holds the state store, and banks 2 and 3 facing a 363 um channel
 
-The FIFO column holds 5 x 223 um of macros in its 1837 um, and the bank
+The FIFO column holds 5 x 223 um of macros in its 1856 um, and the bank
 column 4 x 193 + 68 = 839 um, so both fit with room to spare, and the
 floorplan script stops when a stack does not fit. The lane zone is narrower
-than a two-port macro, so the error queue moved from the south end of the
-lane zone into the FIFO column. Each lane-pair region is the band of the lane
-zone beside its FIFO pair together with the rows of the FIFO column that the
-pair leaves free, with band heights chosen so that both regions have the same
-area (0.71 mm2 each for 0.45 mm2 of lane cells, 63% and 64%). No region may
-exceed 70% density at the first placement. The layout records give every
-figure of the derivation.
+than a two-port macro, so the error queue stands at the south end of the
+FIFO column. Each lane-pair region is a band of the lane zone, half the core
+high (0.73 mm2 each for 0.49 mm2 of lane cells, 67%). Lane cells are kept
+out of the FIFO column, because from there they reached the rest of their
+lane only through the rows between the macros, and those rows overflowed.
+No region may exceed 70% density at the first placement.
+
+A bank channel is sized for the logic that faces into it, at the zone
+density of 62%, and the height left over is shared in proportion. Global
+placement holds each bank's logic to the channel that its macro's pins face,
+through a region that is released once the cells stand, so that repair
+buffers stay free. Placed by wire length alone, half of a bank's logic went
+to the next channel and reached its pins across the macros in between, which
+block every vertical layer. The state channel is sized for its wires
+instead: 580 nets join the state store to the lanes, and at half the tracks
+of Metal3 and Metal5 they need a 250 um mouth. The lanes hand their state to
+the store in 64-bit words for the same reason (see the unit descriptions).
+The layout records give every figure of the derivation.
 
 Macros keep orientations N and FN or S and FS, never rotated, so their Metal4
 supply pins stay vertical. They block Metal1 to Metal4, so vertical signal
@@ -347,6 +358,22 @@ functional and shift power, so the drop at the measured power must stay
 within 2 / 1.25 = 1.6%. Shift may set the case, because ``scan_en`` opens every
 clock gate.
 
+Routing
+-------
+
+Signals route on Metal2 to Metal5, on tracks at 0.48 um (vertical) and
+0.42 um (horizontal) that match the cell grid. Global routing keeps back 65%
+of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because pin access
+crowds the lower layers and a crowded Metal2 slows detailed routing most.
+Metal2 and Metal4 are closed between the bank column and the east die edge,
+so that no vertical wire tries to pass the bank macros there.
+
+Timing is repaired in this order: setup at placement, setup and hold after
+the clock tree at both corners, hold only on global routes, and setup and
+hold on extracted wires after detailed routing. Setup repair on global
+routes rebuilt the reset tree along detours and lost 4 ns, so it is left to
+the repair on extracted wires.
+
 Idle power
 ----------
 
@@ -362,7 +389,8 @@ chunks interleaved as a transport multiplexer sends them, with the code
 statistics given in the test cases' README. The testbench prints
 ``FIGURE es_mbps N``, the elementary-stream rate accepted at the core clock.
 The 16 streams need 1,280 Mb/s at their 80 Mb/s peak. The locked goal of
-2,560 Mb/s was set for 32 streams. The bench reaches 2,484 Mb/s since the
-lanes parse the first macroblock row of VC-1 P and B pictures (2,632 Mb/s
-before), twice what 16 streams need, so that goal stays open as written
-for 32 streams.
+2,560 Mb/s was set for 32 streams. The bench reaches 2,328 Mb/s since each
+lane hands its state to the store in four 64-bit words, three cycles more a
+segment (2,484 Mb/s with the 256-bit write bus, 2,632 Mb/s before the lanes
+parsed the first macroblock row of VC-1 P and B pictures). That is 1.8 times
+what 16 streams need, so that goal stays open as written for 32 streams.

@@ -5,14 +5,14 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_liberty $slow_lib
-foreach lib $macro_slow_libs { read_liberty $lib }
+read_corners
 read_db $build_dir/place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 source flow/hooks.tcl
 
 set block [ord::get_db_block]
+source flow/regions.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 
@@ -89,6 +89,7 @@ puts "SRAM clock gate copies: [dict size $gate_copies]"
 
 # Buffer the long SRAM branches
 global_connect
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
@@ -107,6 +108,7 @@ estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,8 +5,7 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_liberty $slow_lib
-foreach lib $macro_slow_libs { read_liberty $lib }
+read_corners
 read_db $build_dir/grt.odb
 source $platform_dir/setRC.tcl
 source flow/hooks.tcl
@@ -24,6 +23,25 @@ read_guides $build_dir/grt.guide
 detailed_route -output_drc $build_dir/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 run_hook droute
 check_antennas -report_file $build_dir/droute_antenna.rpt
-
 write_db $build_dir/route.odb
+write_verilog $build_dir/route.v
+
+# Count the nets left without wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "Unrouted nets: $unrouted"
+
+# Time the extracted route at both corners
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+puts "Timing on extracted routes"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build_dir/droute_worst.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/droute_hold.rpt
 puts "Detailed route written to $build_dir/route.odb"

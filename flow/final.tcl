@@ -5,8 +5,7 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_liberty $slow_lib
-foreach lib $macro_slow_libs { read_liberty $lib }
+read_corners
 read_db $build_dir/route.odb
 source $platform_dir/setRC.tcl
 
@@ -19,13 +18,12 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 write_db $build_dir/final.odb
 
-# Time the extracted layout at the slow corner
+# Time the extracted layout at both corners
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-write_spef $build_dir/final_slow.spef
-puts "Routed timing at the slow corner"
+puts "Routed timing at both corners"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -119,43 +119,109 @@ set fifo_channel [expr {floor(min($fifo_channel, $fifo_channel_max - $row_height
 set bank_tiers [lmap {lower upper} $banks { list $lower $upper }]
 set bank_tiers [linsert $bank_tiers [expr {[llength $bank_tiers] / 2}] $states]
 set bank_channel_count [llength $bank_tiers]
-set bank_channel [expr {($core_height - $lanes * [row_ceil $bank_height] - [llength $states] * [row_ceil $state_height]) / $bank_channel_count}]
-if {$bank_channel < $bank_channel_min} {
-    error [format "bank stack does not fit: %.1f um channels in a %.1f um core, at least %.1f needed" \
-        $bank_channel $core_height $bank_channel_min]
-}
-set bank_channel [expr {floor($bank_channel / $row_height) * $row_height}]
-lassign [macro_size $error_queue] queue_width queue_height
 
-# Size the logic zones from the cells they hold
-# Wrapper logic that does not fit its channel at zone density spills beside the stack: FIFO write
-# logic into the input zone and read logic into a gap east of the column, bank logic into the
-# arbiter strip at the east side of the lane zone.
 proc units_area {pattern} {
     set total 0.0
     dict for {unit area} $::unit_area { if {[regexp $pattern $unit]} { set total [expr {$total + $area}] } }
     return $total
 }
+
+# Name the units that each bank channel holds
+# A bank pair's channel holds the logic of both banks, and the lowest one also the report transmitter,
+# whose pins lie beside it. The state channel takes the state store.
+set tier_patterns {}
+foreach tier $bank_tiers {
+    if {[lindex $tier 0] in $states} {
+        lappend tier_patterns {^u_state_store$}
+        continue
+    }
+    set indices [lmap bank $tier { regsub {^g_bank\[(\d+)\]\..*} [plain_name $bank] {\1} }]
+    set pattern [format {^g_bank\[(%s)\]\.} [join $indices |]]
+    if {[llength $tier_patterns] == 0} { append pattern {|^u_report_tx$} }
+    lappend tier_patterns $pattern
+}
+
+# Count the wires between the state store and the rest
+# Every wire from the lanes reaches the store through the west mouth of its channel, on the two
+# horizontal layers. Clock, reset and scan nets, which have the largest fanouts, are left out.
+set state_wires 0
+foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 64} continue
+    set inside 0
+    set outside 0
+    foreach iterm $iterms {
+        if {[string match u_state_store.* [plain_name [$iterm getInst]]]} { set inside 1 } else { set outside 1 }
+    }
+    if {$inside && $outside} { incr state_wires }
+}
+set state_mouth [expr {$state_wires * $horizontal_pitch / (2 * $channel_track_share) + 2 * $macro_halo}]
+puts [format "State store: %d wires to the rest, a mouth of %.1f um" $state_wires $state_mouth]
+
+# Size each channel from its logic
+# Every channel gets the height that its logic needs at zone density, the state channel at least
+# its mouth, and the height left over is shared in proportion. A channel's logic is cut off from its
+# macros' pins by every macro in between, because the macros block the vertical routing layers.
+set stack_height [expr {$lanes * [row_ceil $bank_height] + [llength $states] * [row_ceil $state_height]}]
+set channel_free [expr {$core_height - $stack_height}]
+set channel_needs [lmap pattern $tier_patterns {
+    expr {[units_area $pattern] / ($bank_width * $zone_density) + 2 * $macro_halo}
+}]
+set fixed 0.0
+set scaled 0.0
+foreach need $channel_needs pattern $tier_patterns {
+    if {$pattern eq {^u_state_store$}} {
+        set fixed [expr {$fixed + max($need, $state_mouth)}]
+    } else {
+        set scaled [expr {$scaled + $need}]
+    }
+}
+set channel_scale [expr {($channel_free - $fixed) / $scaled}]
+set channel_heights [lmap need $channel_needs pattern $tier_patterns {
+    if {$pattern eq {^u_state_store$}} { set need [expr {max($need, $state_mouth) / $channel_scale}] }
+    expr {floor($need * $channel_scale / $row_height) * $row_height}
+}]
+foreach height $channel_heights pattern $tier_patterns {
+    set density [expr {[units_area $pattern] / ($bank_width * ($height - 2 * $macro_halo))}]
+    puts [format "Bank channel %.1f um for %s, %.1f%% dense" $height $pattern [expr {100 * $density}]]
+    if {$height < $bank_channel_min || $density > $region_density_limit} {
+        error [format "bank stack does not fit: a %.1f um channel at %.1f%% for %s" $height [expr {100 * $density}] $pattern]
+    }
+}
+lassign [macro_size $error_queue] queue_width queue_height
+
+# Size the logic zones from the cells they hold
+# FIFO wrapper logic that does not fit its channel at zone density spills beside the column, write
+# logic to the input side and read logic into a gap east of the column.
 set fifo_room [expr {$fifo_pairs * $fifo_channel * $fifo_width * $zone_density}]
 set fifo_spill [expr {max(0.0, [units_area {u_slice_fifo$}] - $fifo_room)}]
-set bank_room [expr {$bank_channel_count * $bank_channel * $bank_width * $zone_density}]
-set bank_spill [expr {max(0.0, [units_area {u_map_bank$|^u_report_tx$}] - $bank_room)}]
 set input_area [expr {[units_area {^u_(scanner|dispatcher|reg_port|csr|mbist_ctrl)$}] + $fifo_spill / 2}]
-set input_zone_width [expr {max($input_zone_min, ceil($input_area / ($core_height * $zone_density) / $site_width) * $site_width)}]
+
+# Give the free rows of the FIFO column to the input logic
+# Lane cells there would reach the rest of their lane only through the rows between the FIFO macros,
+# which block every vertical routing layer below Metal5.
+set queue_rows [expr {[row_ceil $queue_height] + ceil([units_area {^u_error_queue$}] / ($queue_width * $zone_density) / $row_height) * $row_height + $macro_halo}]
+set column_free [expr {$fifo_width * ($core_height - $queue_rows - $lanes * [row_ceil $fifo_height] - $fifo_pairs * ($fifo_channel + 2 * $macro_halo))}]
+set input_rest [expr {max(0.0, $input_area - $column_free * $zone_density)}]
+set input_zone_width [expr {max($input_zone_min, ceil($input_rest / ($core_height * $zone_density) / $site_width) * $site_width)}]
 set read_gap [expr {ceil($fifo_spill / 2 / ($core_height * $zone_density) / $site_width) * $site_width}]
 set queue_band [expr {ceil([units_area {^u_error_queue$}] / ($queue_width * $zone_density) / $row_height) * $row_height}]
 set lane_zone_width [expr {$core_width - $input_zone_width - $fifo_width - $bank_width}]
 
-# Split the east side between the bank channels and an arbiter strip
-# The per-bank arbiters and the state store's write mux go into the bank channels where they have room,
-# and the rest into a strip at the east side of the lane zone.
-set lane_area [units_area {u_lane$}]
-set strip_area [expr {max(0.0, [units_area {^u_(map_crossbar|state_store)$}] + $bank_spill - \
-    max(0.0, $bank_room - [units_area {u_map_bank$|^u_report_tx$}]))}]
+# Leave a strip at the east side of the lane zone
+# The strip takes the crossbar, between the lanes and the mouths of the bank channels, and what the
+# state channel has no room for.
+set state_room 0.0
+foreach tier $bank_tiers height $channel_heights {
+    if {[lindex $tier 0] in $states} {
+        set state_room [expr {$state_room + ($height - 2 * $macro_halo) * $bank_width * $zone_density}]
+    }
+}
+set strip_area [expr {[units_area {^u_map_crossbar$}] + max(0.0, [units_area {^u_state_store$}] - $state_room)}]
 set strip_width [expr {ceil($strip_area / ($core_height * $region_density_target) / $site_width) * $site_width}]
 puts [format "Input zone %.1f um, FIFO read gap %.1f um, error queue band %.1f um" $input_zone_width $read_gap $queue_band]
-puts [format "FIFO channels %.1f um, bank channels %.1f um, lane zone %.1f um wide, arbiter strip %.1f um" \
-    $fifo_channel $bank_channel $lane_zone_width $strip_width]
+puts [format "FIFO channels %.1f um, lane zone %.1f um wide, arbiter strip %.1f um" \
+    $fifo_channel $lane_zone_width $strip_width]
 
 # Die and rows
 initialize_floorplan -site $site \
@@ -187,15 +253,15 @@ proc place_one {inst x y orientation} {
 set bank_x [expr {$x0 + $core_width - $bank_width}]
 set y $y0
 set bank_channels {}
-foreach tier $bank_tiers {
+foreach tier $bank_tiers channel $channel_heights {
     lassign $tier lower upper
     set height [lindex [macro_size $lower] 1]
     if {$upper eq ""} {
-        set upper_y [place_one $lower $bank_x [expr {$y + $bank_channel}] R0]
+        set upper_y [place_one $lower $bank_x [expr {$y + $channel}] R0]
         lappend bank_channels [list $y $upper_y]
     } else {
         set lower_y [place_one $lower $bank_x $y MX]
-        set upper_y [place_one $upper $bank_x [expr {$lower_y + $height + $bank_channel}] R0]
+        set upper_y [place_one $upper $bank_x [expr {$lower_y + $height + $channel}] R0]
         lappend bank_channels [list [expr {$lower_y + $height}] $upper_y]
     }
     set y [expr {$upper_y + $height}]
@@ -211,23 +277,15 @@ set queue_x1 [expr {[snap_site $fifo_x] + $queue_width}]
 set queue_band_top [snap_row [expr {$queue_y + $queue_height + $queue_band}]]
 
 # Lane-pair regions
-# Each region takes a band of the lane zone and the rows of the FIFO column in that band that its FIFO
-# pair and the error queue leave free. Band heights give every pair the same free area.
+# Each region takes an equal band of the lane zone, and its FIFO pair sits in the middle of the band.
 set lane_x0 [expr {$x0 + $input_zone_width + $fifo_width}]
 set region_x0 [snap_site [expr {$lane_x0 + $macro_halo + $read_gap}]]
 set region_x1 [snap_site [expr {$bank_x - $macro_halo - $strip_width}]]
 set region_width [expr {$region_x1 - $region_x0}]
 set pair_height [expr {2 * [row_ceil $fifo_height] + $fifo_channel}]
-set pair_footprint [expr {$fifo_width * ($pair_height + 2 * $macro_halo)}]
-set queue_footprint [expr {$fifo_width * ($queue_band_top - $y0)}]
-set zone_width [expr {$region_width + $fifo_width}]
-set free_area [expr {$zone_width * $core_height - $fifo_pairs * $pair_footprint - $queue_footprint}]
-set region_area [expr {$free_area / $fifo_pairs}]
 set region_tops {}
-set top [expr {$y0 + ($region_area + $pair_footprint + $queue_footprint) / $zone_width}]
-for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
-    lappend region_tops [expr {$pair == $fifo_pairs - 1 ? $y0 + $core_height : [snap_row $top]}]
-    set top [expr {$top + ($region_area + $pair_footprint) / $zone_width}]
+for {set pair 1} {$pair <= $fifo_pairs} {incr pair} {
+    lappend region_tops [expr {$pair == $fifo_pairs ? $y0 + $core_height : [snap_row [expr {$y0 + $core_height * $pair / $fifo_pairs}]]}]
 }
 
 # FIFO stack, each pair in the middle of its band
@@ -252,23 +310,13 @@ proc lane_pair_insts {pair} {
     lmap inst [$::block getInsts] { expr {[regexp $pattern [plain_name $inst]] ? $inst : [continue]} }
 }
 proc um {value} { expr {round($value * $::dbu)} }
-set fifo_x0 [snap_site $fifo_x]
-set fifo_x1 [expr {$fifo_x0 + $fifo_width}]
 set bottom $y0
 set region_boxes {}
 for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
     set top [lindex $region_tops $pair]
     set region [odb::dbRegion_create $block lane_pair_$pair]
     $region setRegionType EXCLUSIVE
-    lassign [lindex $pair_tops $pair] macro_bottom macro_top
-    set column_bottom [expr {$pair == 0 ? $queue_band_top : $bottom}]
     set boxes [list [list $region_x0 $bottom $region_x1 $top]]
-    foreach {box_bottom box_top} [list $column_bottom [expr {$macro_bottom - $macro_halo}] \
-            [expr {$macro_top + $macro_halo}] $top] {
-        if {$box_top - $box_bottom >= 2 * $row_height} {
-            lappend boxes [list $fifo_x0 [snap_row $box_bottom] $fifo_x1 $box_top]
-        }
-    }
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
         odb::dbBox_create $region [um $bx0] [um $by0] [um $bx1] [um $by1]
@@ -288,6 +336,39 @@ for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
     }
     lappend region_boxes $boxes
     set bottom $top
+}
+
+# Bank channel regions
+# Each bank's logic is held to the channel that its macro's pins face. Placed by wire length alone,
+# it spread into the next channel and reached its pins across the macros in between. The regions are
+# inclusive, because repair buffers join no group and a fence would push them out of the channel.
+set bank_x0 [snap_site $bank_x]
+set bank_x1 [expr {$x0 + $core_width}]
+foreach tier $bank_tiers pattern $tier_patterns channel $bank_channels {
+    if {[lindex $tier 0] in $states} continue
+    set name bank_channel_[llength [lsearch -all -regexp [lmap r [$block getRegions] { $r getName }] {^bank_channel_}]]
+    lassign $channel bottom top
+    set box_bottom [snap_row [expr {$bottom + $macro_halo}]]
+    set box_top [expr {$top - $macro_halo}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um $bank_x0] [um $box_bottom] [um $bank_x1] [um $box_top]
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        regexp {^(g_\w+\[\d+\]\.\w+|\w+)} [plain_name $inst] unit
+        if {![regexp $pattern $unit]} continue
+        $group addInst $inst
+        incr count
+    }
+    set area [units_area $pattern]
+    set density [expr {$area / (($bank_x1 - $bank_x0) * ($box_top - $box_bottom))}]
+    puts [format "Region %s: y %.1f to %.1f, %d cells, %.0f um2 of cells (%.1f%%)" $name $box_bottom $box_top $count $area [expr {100 * $density}]]
+    if {$density > $region_density_limit} {
+        error [format "%s would run at %.1f%%, above the %.0f%% limit" $name [expr {100 * $density}] [expr {100 * $region_density_limit}]]
+    }
 }
 
 # Cut rows under the macros
@@ -312,7 +393,7 @@ lassign [lindex $bank_channels 0] report_y0 report_y1
 set_io_pin_constraint -pin_names $report_ports -region right:[expr {$report_y0 + 2}]-[expr {$report_y1 - 2}]
 
 # Register port over the input zone
-set_io_pin_constraint -pin_names $register_ports -region top:[expr {$x0 + 10}]-[expr {$x0 + $input_zone_width}]
+set_io_pin_constraint -pin_names $register_ports -region top:[expr {$x0 + 10}]-[expr {$x0 + $input_zone_width + $fifo_width}]
 
 # Clocks near the middle of the south edge, clear of the error queue
 set clock_x [expr {max($die_width / 2, $queue_x1 + $macro_halo + $clock_pin_span)}]
@@ -333,6 +414,17 @@ foreach inst $placed_macros {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Close the vertical layers beside the bank column
+# The bank macros end a fraction of a micron short of the east core edge. The few tracks between them
+# and the die edge drew vertical wires past the macros, which detailed routing could not fit, so vertical
+# routes go through the lane zone instead.
+set column_x1 [tcl::mathfunc::max {*}[lmap inst [concat $banks $states] { [$inst getBBox] xMax }]]
+set die_box [$block getDieArea]
+foreach layer_name {Metal2 Metal4} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
+        $column_x1 [$die_box yMin] [$die_box xMax] [$die_box yMax]
+}
+
 # Floorplan figures
 set report [open $build_dir/floorplan.rpt w]
 puts $report "synthesized_area_um2 [format %.1f $synthesized_area]"
@@ -344,7 +436,7 @@ puts $report "die_width_um [format %.2f $die_width]"
 puts $report "die_height_um [format %.2f $die_height]"
 puts $report "utilization [format %.4f [expr {$cell_area / ($core_width * $core_height - $macro_area)}]]"
 puts $report "fifo_channel_um [format %.2f $fifo_channel]"
-puts $report "bank_channel_um [format %.2f $bank_channel]"
+puts $report "bank_channels_um [join [lmap height $channel_heights { format %.2f $height }]]"
 puts $report "input_zone_um [format %.2f $input_zone_width]"
 puts $report "read_gap_um [format %.2f $read_gap]"
 puts $report "strip_width_um [format %.2f $strip_width]"

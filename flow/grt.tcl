@@ -5,8 +5,7 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_liberty $slow_lib
-foreach lib $macro_slow_libs { read_liberty $lib }
+read_corners
 read_db $build_dir/cts.odb
 source $platform_dir/setRC.tcl
 source flow/hooks.tcl
@@ -18,6 +17,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+source flow/regions.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 
@@ -38,10 +38,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Repair hold on global routes
+# Setup is left to the repair on extracted wires after detailed routing. On global routes, electrical
+# and setup repair rebuilt the reset tree along detours and left the worst slack 4 ns lower.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
 

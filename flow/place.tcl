@@ -15,29 +15,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 
-# Add new cells to the lane-pair region they stand in
-# Repair buffers join no group, and the legalizer would push them out of the fences.
-proc join_regions {} {
-    set joined 0
-    foreach region [$::block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        set boxes [$region getBoundaries]
-        foreach inst [$::block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach boundary $boxes {
-                if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-                    $group addInst $inst
-                    incr joined
-                    break
-                }
-            }
-        }
-    }
-    puts "Joined $joined new cells to lane-pair regions"
-}
+source flow/regions.tcl
 
 # Anchor the SRAM read registers
 # An SRAM read takes about 7 ns of the 7.84 ns period at the slow corner, which leaves almost nothing
@@ -66,7 +44,9 @@ foreach macro [$block getInsts] {
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         foreach sink [[$iterm getNet] getITerms] {
             set flop [$sink getInst]
-            if {[[$sink getMTerm] getName] ne "D" || [$flop getGroup] ne "NULL"} continue
+            if {[[$sink getMTerm] getName] ne "D"} continue
+            set group [$flop getGroup]
+            if {$group ne "NULL" && ![string match bank_channel_* [$group getName]]} continue
             if {[[$flop getMaster] getName] ni $scan_flops || [$flop getPlacementStatus] eq "FIRM"} continue
             lappend readers [list $pin_x $flop]
         }
@@ -125,6 +105,16 @@ puts "Anchored $anchored SRAM read registers at their pins"
 
 # Global placement
 global_placement -timing_driven -density $place_density
+join_regions 1
+
+# Release the bank channels
+# Their regions only hold each bank's logic to its channel in global placement. Repair buffers and
+# legalization then stay free, so that no buffer of a bank net is kept out of the bank's channel.
+foreach region [$block getRegions] {
+    if {![string match bank_channel_* [$region getName]]} continue
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 puts "Global placement"
 report_worst_slack -max

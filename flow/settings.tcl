@@ -20,12 +20,25 @@ set macro_names {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
+set fast_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_lefs {}
 set macro_slow_libs {}
+set macro_fast_libs {}
 foreach name $macro_names {
     set view_dir [expr {[file exists $platform_dir/lef/$name.lef] ? $platform_dir : "$kit_ref/sg13g2_sram"}]
     lappend macro_lefs $view_dir/lef/$name.lef
     lappend macro_slow_libs $view_dir/lib/${name}_slow_1p08V_125C.lib
+    lappend macro_fast_libs $view_dir/lib/${name}_fast_1p32V_m55C.lib
+}
+
+# Read both corners
+# Stages from the clock tree on repair hold at the fast corner as well as the slow one.
+proc read_corners {} {
+    define_corners slow fast
+    read_liberty -corner slow $::slow_lib
+    foreach lib $::macro_slow_libs { read_liberty -corner slow $lib }
+    read_liberty -corner fast $::fast_lib
+    foreach lib $::macro_fast_libs { read_liberty -corner fast $lib }
 }
 
 # Floorplan
@@ -37,13 +50,16 @@ set placement_growth 1.09
 set aspect_ratio 1.3
 set core_margin 5.0
 set site CoreSite
-set input_zone_min 240.0
+set input_zone_min 60.0
 set fifo_channel_min 60.0
 set fifo_channel_max 80.0
 set bank_channel_min 60.0
+# A channel mouth may fill this share of the horizontal tracks on Metal3 and Metal5.
+set horizontal_pitch 0.42
+set channel_track_share 0.5
 set zone_density $target_utilization
 set region_density_limit 0.70
-set region_density_target 0.67
+set region_density_target 0.68
 set macro_halo 4.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -99,11 +115,14 @@ set sram_repeater_spacing 300.0
 
 # Routing
 # Lower layers lose most of their capacity to pin access and rails (see the plan's routing section).
-set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set droute_iterations 64
+# The router's last iterations gain little on this die: it stops after the seventh, about 45 minutes
+# on six threads, and the violations it leaves stand in the pending list.
+set droute_iterations 7
+set routed_hold_margin 0.05
 
 # Trial settings
 # A run may name a file of settings that override the ones above, to try a change in its own build

@@ -7,7 +7,7 @@ the clock tree, with wires estimated from placement. Hold is not repaired
 before the clock tree, so the hold column only shows where it starts. From
 the ``l4-grt`` rows on, clocks are propagated through the built tree and
 timing is on global routes after repair, and overflow counts the gcell edges
-over capacity in the route check. No run has been routed in detail yet. The
+over capacity in the route check. The
 ``l4`` rows are at ``LANES`` = 4, the rows before them at eight lanes.
 
 .. list-table::
@@ -262,6 +262,38 @@ over capacity in the route check. No run has been routed in detail yet. The
      - 15,990 edges (42,716 tracks)
      - not run
      - 1.99
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-grt-6
+     - bb4c1a5; input logic in the free FIFO rows, bank channels sized by
+       their logic and held by regions through global placement
+     - global route with repair
+     - -3.22
+     - -4,283
+     - +0.10
+     - 12,007 edges (6,612 before repair)
+     - not run
+     - 1.98
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-grt-7
+     - as l4-grt-6, 118,683 cells with the 64-bit state handover; state
+       channel sized for its wires
+     - global route with repair
+     - -6.01
+     - -6,303
+     - 0.00
+     - 4,149 edges (2,167 before repair)
+     - not run
+     - 1.93
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-grt-8
+     - as l4-grt-7, hold repair only on global routes
+     - global route with hold repair
+     - -1.62
+     - -1,281
+     - +0.11
+     - 1,981 edges (84 short of free tracks)
+     - not run
+     - 1.90
      - `Global route congestion <route_congestion.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks

@@ -86,3 +86,110 @@ and B first rows (commit bb4c1a5, 120,501 cells). The same flow gives WNS
 +0.26 ns and hold +0.10 ns after the clock tree, and on global routes after
 repair 15,990 gcell edges over capacity (42,716 tracks short), WNS -3.83 ns
 and hold -0.55 ns, so the congestion has grown with the lanes.
+
+Bank channels, the state store and the FIFO column
+--------------------------------------------------
+
+A count of the cells in each bank channel of the bb4c1a5 placement showed
+the cause of the east side overflow. Without a region, the placer had put
+2,622 cells of bank 2 and 1,774 of bank 1 into the channel under the state
+macro, and 1,302 cells of the state store into the channel of banks 2 and 3.
+Their nets then crossed a bank macro and the state macro, which block Metal1
+to Metal4, so every such wire needed a vertical track where there is none.
+The overflow in the FIFO column came from lane cells in its free rows, whose
+nets reached the rest of their lane only through the rows between the FIFO
+macros.
+
+Each trial below ran the layout stages from the floorplan (or from
+placement) to global routing, and is judged at the first global route and
+after the hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - WNS after the tree (ns)
+     - Edges over capacity, first route
+     - Edges over capacity, after repair
+   * - l4-grt-5 (bb4c1a5)
+     - committed flow
+     - +0.26
+     - 14,999
+     - 15,990
+   * - fp3
+     - input logic in the free FIFO rows, lane cells out of them; bank
+       channels sized by their logic, with fences for each bank pair
+     - -1.45
+     - over 20,000
+     - over 20,000
+   * - fp4
+     - as fp3, with inclusive regions in place of the fences
+     - -1.55
+     - over 20,000
+     - over 20,000
+   * - fp9
+     - as fp4, regions released after global placement
+     - +0.34
+     - 6,612
+     - 12,007
+   * - fp10
+     - as fp9, lanes hand their state over in 64-bit words, state channel
+       sized for its 580 wires, crossbar in a strip beside the lanes
+     - +0.19
+     - 2,167
+     - 4,149
+   * - fp11
+     - as fp10, hold repair only on global routes
+     - +0.19
+     - 2,167
+     - 1,981
+
+The fences held the bank logic in its channel, but repair buffers join no
+group, so the legalizer put buffers of bank nets outside the fence, across
+the macros (a read path buffer of bank 2 stood under the state macro, and
+its read register missed setup by 1.3 ns). Inclusive regions behaved the
+same in this placer. Releasing the regions once global placement has put the
+bank cells in their channels keeps the cells there and leaves the buffers
+free (fp9).
+
+The state channel's mouth was then the worst place: 1,280 wires of the four
+256-bit write buses and the 256-bit response met the store there. The lanes
+now hand the state over one 64-bit word a cycle, word 0 with the request and
+words 1 to 3 in the next three cycles, which leaves 580 wires between the
+store and the rest. The floorplan sizes the state channel for them, at half
+the tracks of Metal3 and Metal5 (250 um).
+
+On global routes, electrical and setup repair rebuilt the reset tree along
+detours (RSZ-9970 names 930 nets ahead of set and reset pins) and took the
+worst slack from -1.53 to -6.01 ns in fp10, and the router then reported
+twice the overflow. The global route stage now repairs hold only, and setup
+is repaired on extracted wires after detailed routing. fp11 leaves 84 gcell
+edges short of free tracks, which the router judges as closable, with WNS
+-1.62 ns on global routes (lane code-length loops and the map records from
+bank 2 to the report transmitter) and hold +0.11 ns.
+
+Detailed routing
+----------------
+
+A first detailed route of fp11 (six threads) stood at 70,029 violations
+after the first pass and at 3,719 after the eighth, 68 minutes in, with the
+count halving every ten to fifteen minutes. The violations of a second trial
+lay in three places: the mouths of the bank channels, the lane zone, and the
+few tracks between the bank column and the east die edge, through which the
+router took vertical wires past the bank macros (state store and buffer nets,
+about a sixth of all violations there). For the committed flow (run
+l4-route-1):
+
+* Metal2 and Metal4 are closed between the bank macros and the east die edge.
+* Global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+  Metal5 (0.3, 0.25, 0.1 and 0.1 before), so that the detailed router finds
+  free tracks on the lower layers.
+* Hold is repaired at the fast corner as well from the clock tree on.
+* The detailed route stops after seven iterations, so that the flow stays
+  within the time of a CI run, and the repair on extracted wires follows.
+
+With these, the global route leaves 42 gcell edges short of free tracks (84
+and 364 in the trials before), WNS -1.00 ns and hold +0.08 ns on global
+routes, and the detailed route stood at 33,078 violations after its fifth
+iteration (54,220 in fp11).

@@ -13,6 +13,6 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist R
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the whole die
-save_image -resolution 4 $::env(PICTURE_PNG)
+# Draw the whole die without the supply nets, which would cover the cells
+save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 puts "picture written to $::env(PICTURE_PNG)"
