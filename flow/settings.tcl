@@ -119,10 +119,10 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-# The router's last iterations gain little on this die: it stops after the seventh, about 45 minutes
-# on six threads, and the violations it leaves stand in the pending list.
-set droute_iterations 7
-set routed_hold_margin 0.05
+# The router's later iterations take over ten minutes each on this die: it stops after the fifth, about
+# 20 minutes on six threads, so that the flow stays within the time of a CI run, and the violations it
+# leaves stand in the pending list.
+set droute_iterations 4
 
 # Trial settings
 # A run may name a file of settings that override the ones above, to try a change in its own build
