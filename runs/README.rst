@@ -295,6 +295,18 @@ over capacity in the route check. The
      - not run
      - 1.90
      - `Global route congestion <route_congestion.rst>`_
+   * - l4-route-1
+     - commit be3cf8b, 118,683 cells; hold at both corners, layer
+       adjustments 0.65 / 0.5 / 0.15 / 0.15, Metal2 and Metal4 closed east
+       of the bank column
+     - detailed route, stopped in its eighth iteration
+     - -1.00 (global routes)
+     - -420
+     - +0.08
+     - 16,864 edges (42 short of free tracks)
+     - 33,078 after five iterations, 2,540 after 72 minutes
+     - 1.91
+     - `Global route congestion <route_congestion.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

@@ -193,3 +193,10 @@ With these, the global route leaves 42 gcell edges short of free tracks (84
 and 364 in the trials before), WNS -1.00 ns and hold +0.08 ns on global
 routes, and the detailed route stood at 33,078 violations after its fifth
 iteration (54,220 in fp11).
+
+At commit 6cd0029 the detailed route stopped after five iterations with
+32,527 violations (run l4-route-2), and extraction of that route stopped
+with RCX-0577 (10,669 faults of the layout, no parasitics kept), so the
+stage fails before its timing report. CI therefore runs the flow through
+global routing, and the detailed route stage stays outside it until the
+route is clean enough to extract.
