@@ -58,7 +58,7 @@ droute: grt
 	$(call stage,droute,$(BUILD)/grt.odb flow/droute.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/route.odb,$(LAYOUT) flow/droute.tcl)
 
 final: droute
-	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
+	$(call stage,final,$(BUILD)/route.odb flow/final.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
 
 PYTHON_EXE ?= python3
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -72,8 +72,8 @@ GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 # Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner
 views: final
-	$(call stage,views_slow,$(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_slow.lib,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
-	$(call stage,views_fast,$(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_fast.lib,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	$(call stage,views_slow,$(BUILD)/final.odb flow/views.tcl flow/hooks.tcl $(HOOK_FILES) constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_slow.lib,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call stage,views_fast,$(BUILD)/final.odb flow/views.tcl flow/hooks.tcl $(HOOK_FILES) constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_fast.lib,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
 
 gds: final
 	$(call stage,gds,$(BUILD)/final.def scripts/def_to_gds.py,$(BUILD)/final.gds,$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/final.def $(BUILD)/final.gds --lyt $(PLATFORM)/sg13g2.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)))

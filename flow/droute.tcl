@@ -36,7 +36,11 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Unrouted nets: $unrouted"
 
 # Time the extracted route at both corners
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# The hook may extract in its own way (a route with violations left has shorts); without it the
+# common extraction runs.
+set ::extracted 0
+run_hook extract
+if {!$::extracted} { extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules }
 puts "Timing on extracted routes"
 report_worst_slack -max
 report_worst_slack -min

@@ -8,6 +8,7 @@ foreach lef $macro_lefs { read_lef $lef }
 read_corners
 read_db $build_dir/route.odb
 source $platform_dir/setRC.tcl
+source flow/hooks.tcl
 
 set block [ord::get_db_block]
 global_connect
@@ -19,7 +20,11 @@ write_verilog -include_pwr_gnd $build_dir/final_pg.v
 write_db $build_dir/final.odb
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# The hook may extract in its own way (a route with violations left has shorts); without it the
+# common extraction runs.
+set ::extracted 0
+run_hook extract
+if {!$::extracted} { extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules }
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
