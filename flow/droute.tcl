@@ -1,6 +1,6 @@
 # Detailed route
 source flow/settings.tcl
-set_thread_count $thread_count
+set_thread_count $droute_thread_count
 
 read_lef $tech_lef
 read_lef $cell_lef

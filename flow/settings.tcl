@@ -119,10 +119,13 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-# The router's later iterations take over ten minutes each on this die: it stops after the fifth, about
-# 20 minutes on six threads, so that the flow stays within the time of a CI run, and the violations it
-# leaves stand in the pending list.
-set droute_iterations 4
+# The router stops after iteration 8 (the ninth), about 100 minutes on eight threads, where its count
+# had come down to about 900 violations; later iterations took over 15 minutes each and went round
+# about 800, in the corners of the state channel's mouth. The violations it leaves stand in the pending
+# list. CI stops at global routing; make signoff runs this stage. The stage runs on its own thread
+# count, so that its result repeats.
+set droute_iterations 8
+set droute_thread_count 8
 
 # Trial settings
 # A run may name a file of settings that override the ones above, to try a change in its own build

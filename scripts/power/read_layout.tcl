@@ -71,7 +71,13 @@ proc load_parasitics {} {
     if {[is_routed]} {
         set out_dir [expr {[info exists ::env(PWR_OUT)] ? $::env(PWR_OUT) : "build/pwr"}]
         set spef $out_dir/extracted_[pid].spef
-        extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+        # The flow's extraction hook may extract in its own way (a route with violations left has
+        # shorts); without it the common extraction runs.
+        source flow/hooks.tcl
+        set ::extracted 0
+        set ::extract_for_spef 1
+        run_hook extract
+        if {!$::extracted} { extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules }
         write_spef $spef
         read_spef $spef
         file delete $spef
