@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place cts grt droute final views gds check-floorplan check-logs check-route check-droute early equivalence signoff
+.PHONY: flow synth floorplan scan pdn place cts grt droute final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
 
 # Synthesis through global routing at full size, with the floorplan, log and route checks
 # The detailed route stage and its check run on their own: extraction refuses the route while the router
@@ -78,6 +78,10 @@ views: final
 gds: final
 	$(call stage,gds,$(BUILD)/final.def scripts/def_to_gds.py,$(BUILD)/final.gds,$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/final.def $(BUILD)/final.gds --lyt $(PLATFORM)/sg13g2.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)))
 
+# Layout picture from the GDS; runs/layout.png is written by this target
+picture: gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds runs/layout.png --width 1000
+
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
@@ -124,8 +128,12 @@ equivalence: grt
 
 # Full sign-off from a clean checkout: layout to GDS, the sign-off command in every mode, and the
 # project's own checks
-signoff: gds views scan-sim reset-xcheck physical-checks
-	signoff run signoff/orthoclase_sed.toml --out build/signoff
+# The sign-off command runs first; the project's own checks then all run (make -k), and the target
+# fails when the command fails or any own check fails.
+signoff: gds views
+	status=0; signoff run signoff/orthoclase_sed.toml --out build/signoff || status=1; \
+	$(MAKE) -k scan-sim reset-xcheck physical-checks || status=1; \
+	exit $$status
 
 # Early sign-off on the placed layout
 early: place

@@ -46,7 +46,7 @@ for {set group 0} {$group < 4} {incr group} {
 
 # Stream input and register port on group 0
 set group0_edge [at_mean_arrival test_clk0]
-set group0_in [get_ports {in_tdata[*] in_tkeep[*] in_tid[*] in_tuser in_tlast in_tvalid reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set group0_in [get_ports {in_tdata[*] in_tkeep[*] in_tid[*] in_tuser in_tlast in_tvalid reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set group0_out [get_ports {in_tready reg_ack reg_rdata[*] reg_irq}]
 set_input_delay {*}$group0_edge -max 9.0 $group0_in
 set_input_delay {*}$group0_edge -min 0.0 $group0_in
@@ -61,12 +61,8 @@ set_input_delay {*}$group2_edge -min 0.0 [get_ports rpt_tready]
 set_output_delay {*}$group2_edge -max 9.0 $report_out
 set_output_delay {*}$group2_edge -min 0.0 $report_out
 
-# Core reset
-# The reset synchronizers are bypassed in test modes, so core_rst_n reaches the registers of every group.
-set_input_delay {*}$group0_edge -max 9.0 [get_ports core_rst_n]
-set_input_delay {*}$group0_edge -min 0.0 [get_ports core_rst_n]
-for {set group 1} {$group < 4} {incr group} {
-    set group_edge [at_mean_arrival test_clk$group]
-    set_input_delay {*}$group_edge -max 9.0 -add_delay [get_ports core_rst_n]
-    set_input_delay {*}$group_edge -min 0.0 -add_delay [get_ports core_rst_n]
-}
+# Resets
+# The tester holds both resets released while the chains shift; a pattern resets the block only in
+# capture, where the resets are timed. The reset synchronizers are bypassed in test modes, so without
+# this the raw reset input would be timed against all four staggered group clocks.
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]

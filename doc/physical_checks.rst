@@ -174,6 +174,60 @@ TopMetal1 pairs 40 um apart the functional drop fell to 1.07% (VDD) and
 0.73% (VSS), and the shift drop to 0.88%, but the routing cost is too high
 for now (see the power grid section of the plan).
 
+On the routed layout of run l4-signoff-1 (118,673 synthesized cells, 12,229
+flops, 138,609 placed cells; five detailed-route iterations with router
+violations left), with parasitics extracted through the flow's extraction
+hook:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - IR drop, functional workload (75.0 mW)
+     - VDD 2.17%, VSS 1.31%
+     - 1.6%
+     - fail, listed as pending
+   * - IR drop, shift (108.1 mW)
+     - VDD 1.81%, VSS 1.56%
+     - 1.6%
+     - fail, listed as pending
+   * - Hold buffers
+     - 1,378 cells, 14,700 um2 of 1,912,506 um2 (0.77%)
+     - under 2%
+     - pass
+   * - Idle power
+     - 4.65 of 73.67 mW, 6.31% of full load, 12,229 of 12,229 flops paired
+     - 15%
+     - pass
+   * - Core domain, slow
+     - insertion 3.171 ns, skew 0.531 ns
+     - 3.0 ns, 0.7 ns
+     - fail, listed as pending
+   * - Shift groups 0 to 3, slow
+     - insertion 3.386, 3.507, 4.296 and 3.145 ns; skew 1.256, 0.355, 0.500
+       and 0.223 ns
+     - 3.0 ns, 0.7 ns
+     - fail, listed as pending
+   * - Core domain, typical and fast
+     - insertion 2.110 and 1.478 ns, skew 0.380 and 0.304 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - Shift groups, typical and fast
+     - test_clk0 skew 0.884 ns (typical) and 0.664 ns (fast), the rest pass
+     - 0.7 ns
+     - fail at typical
+   * - SRAM lead, slow
+     - 0.536 to 1.361 ns over the 15 macro clock pins
+     - about 1.0 ns
+     - marked
+
+The routed wires add about 0.4 ns of insertion delay to the core domain
+against the clock tree database. The skew of shift group 0 comes from the
+register port's 86 registers, which take test_clk0 through the reg_clk tree.
+
 Checks seen to fail
 -------------------
 

@@ -307,6 +307,28 @@ over capacity in the route check. The
      - 33,078 after five iterations, 2,540 after 72 minutes
      - 1.91
      - `Global route congestion <route_congestion.rst>`_
+   * - fp13, fp14
+     - floorplan of 36001a3 with the crossbar, state store (and in fp13 the
+       error queue wrapper) held in place through global placement
+     - global route
+     - -1.02, -1.09
+     - -261, not read
+     - +0.10, +0.10
+     - 15 and 146 edges short of free tracks (42 committed)
+     - not run
+     - 1.91
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-signoff-1
+     - flow of 6cd0029 through five detailed-route iterations; final stage,
+       GDS and views of 144ca99; sign-off in all four modes
+     - GDS, sign-off run, own checks
+     - -2.11 (sign-off, func slow); -1.52 (flow, extracted)
+     - -894 (flow, extracted)
+     - +0.07 (func, fast)
+     - 16,864 edges (global route)
+     - 30,492 router, 6,738 DRC deck, 1,605 LVS shorts
+     - 1.91
+     - `First sign-off run <signoff_first.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

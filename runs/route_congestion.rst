@@ -200,3 +200,72 @@ with RCX-0577 (10,669 faults of the layout, no parasitics kept), so the
 stage fails before its timing report. CI therefore runs the flow through
 global routing, and the detailed route stage stays outside it until the
 route is clean enough to extract.
+
+The state channel's mouth
+-------------------------
+
+A longer detailed route of the same global route (run l4-route-3: the
+global route of l4-route-1, routed in detail with up to 30 iterations on
+eight threads; its first seven iterations gave the same counts as the
+six-thread trial, 33,078 after five and 1,536 after seven, and the eighth
+927) leaves its violations mostly in one place. Of the 1,652 violations
+that the seven-iteration trial reported last, 1,193 lay in
+x 1500 to 1650 um, y 750 to 1100 um, and within that at the two corners
+where the state channel opens to the west (x 1575 to 1625 um, at the top of
+bank 1 at y 792 um and under the state macro at y 1043 um), on Metal2 to
+Metal5, mostly shorts.
+
+A count of the nets of the global-route database that join a pin west of
+the bank column (x < 1625 um) with a pin inside the state channel gives 753
+nets through its 251 um mouth: 235 driven by the state store, 397 by repair
+buffers (mostly on the 256-bit response bus, which fans out to four lanes),
+and the rest from the lanes and the error queue. The placer also put the
+crossbar into the state channel (1,688 of its 1,877 cells at x 1800 to
+2200 um, y 800 to 1030 um), between the two bank channels that it feeds, so
+its wires from the lanes come in through the mouth and its wires to the
+banks go out through it again. With Metal3 kept at half its tracks for
+global routing and Metal5 under its straps, the mouth offers roughly 700
+horizontal tracks, fewer than the nets that cross it.
+
+Two trials of the floorplan stage, judged at global routing, held the units
+in place through global placement with inclusive regions, released after it
+like the bank channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (floorplan of 36001a3)
+     - Change
+     - WNS after the tree (ns)
+     - Gcell edges short of free tracks
+     - Tracks over 115%
+     - Nets through the mouth
+   * - committed
+     - none
+     - +0.29
+     - 42
+     - 7,241
+     - 753
+   * - fp13
+     - crossbar held to the strip, state store to its channel, error queue
+       wrapper to the band above its macro
+     - +0.26
+     - 15
+     - 12,155
+     - 933
+   * - fp14
+     - crossbar and state store held, error queue free
+     - +0.21
+     - 146
+     - 21,890
+     - 869
+
+Neither was kept: both put more nets through the mouth, the error queue's
+band drew its wires across the south lane band, and the router judged both
+less likely to close. The mouth has to carry fewer wires. The next step is
+in the RTL: the store sends the lanes the state one 64-bit word a cycle, as
+the lanes already send it, and each lane keeps the first three words, which
+takes about 190 wires out of the mouth for about 500 more registers; the
+other is to open the state store to the lane zone (its macro above the lane
+zone, with the store's logic in a band beside the lanes), which needs room
+that the lane bands at 67% do not have at this outline.

@@ -10,44 +10,70 @@ bit per macroblock for each picture on a 64-bit report stream. It is one flat
 hardened block, `orthoclase_sed`, in IHP SG13G2 at 127.5 MHz, with 10 SRAMs
 and about 119,000 cells.
 
-![Layout after the clock tree at commit bb4c1a5: FIFO column at the west with the error queue at its south end, lanes in the middle, bank column at the east](runs/place.png)
+![Layout of run l4-signoff-1, drawn from its GDS: FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
 
 ## Status
 
 The RTL, its specification, the reference model and the testbench are
 complete at full size, and every bench run passes. The layout flow runs
 from synthesis through floorplan, scan flop swap, power grid, placement,
-scan stitching (16 chains in four balanced shift groups), the clock tree and
-global routing to a detailed route at full size. The detailed route stops
-after five iterations with router violations left, no repair on extracted
-wires has been run yet, and neither GDS nor the full sign-off run has been
-made, so the design is **not signed off**. Layout figures below come from run
-l4-route-1 in `runs/` (commit `be3cf8b`, whose flow is that of `6cd0029` up
-to global routing), unless a row names another run. The
-picture is still the clock tree of commit `bb4c1a5`. The physical check
-figures come from the clock tree database of commit a2637c1 and have not
-been measured on the new floorplan.
+scan stitching (16 chains in four balanced shift groups), the clock tree,
+global and detailed routing, to GDS and the hand-off views. The first
+sign-off run in all four modes (func, mbist, shift, capture) has been made
+on a routed layout with GDS (run l4-signoff-1, `runs/signoff_first.rst`):
+SIGNOFF FAIL, with 19 checks passed. The detailed route of that layout
+stopped after five iterations with 33,078 router violations, so most of its
+layout misses are the router's; the committed flow now routes for nine
+iterations and leaves about 900 (run l4-route-3). The design is **not signed
+off**, and RTL freeze is not declared.
+
+Figures come from run l4-signoff-1 (layout flow of commit `6cd0029`,
+final stage of `144ca99`, sign-off configuration of `36001a3`) unless a row
+names another run. The sign-off configuration and constraints changed after
+that run (crossings listed, reset held in shift); their effect was checked by
+rerunning single checks on the same layout, as the record says.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock | 127.5 MHz (7.843 ns), slow corner | WNS +0.29 ns, hold +0.10 ns after the clock tree (both corners); WNS -1.00 ns, hold +0.08 ns on global routes | l4-route-1 | met after the tree, open on routes (pending) |
-| Global route | no overflow before detailed routing | 42 gcell edges short of free tracks; 16,864 edges over the reduced capacity | l4-route-1 | open (pending) |
-| Detailed route | no router violations | 32,527 violations after five iterations at commit 6cd0029; extraction then refuses the route (10,669 layout faults), so the stage stops there and is not in CI | l4-route-2 | open (pending) |
+| Clock | 127.5 MHz (7.843 ns), every corner | func setup -2.11 ns at the slow corner, +1.54 typical, +2.14 fast; hold +0.07 ns worst (fast); scan modes miss hold by up to 1.71 ns | l4-signoff-1 | open (pending) |
+| Global route | no overflow before detailed routing | 42 gcell edges short of free tracks; 16,864 edges over the reduced capacity; 753 nets through the 251 um mouth of the state channel | l4-route-1 | open (pending) |
+| Detailed route | no router violations | 33,078 after five iterations (l4-signoff-1); about 900 after nine (l4-route-3) | l4-signoff-1, l4-route-3 | open (pending) |
+| DRC, LVS, antennas | clean | 6,738 deck faults, 1,605 LVS shorts (no opens), 207 antenna nets | l4-signoff-1 | open (pending) |
+| Electrical | slew, capacitance, fanout limits | 57 pins over slew and 47 over capacitance (slow corner), 57 ports without a buffer | l4-signoff-1 | open (pending) |
 | Throughput (`FIGURE es_mbps`) | 2,560 Mb/s (locked goal, written for 32 streams); 1,280 Mb/s for 16 streams | 2,328 Mb/s with 16 streams offered back to back | bench, workload | locked goal open (pending), 16-stream need met |
-| Size | about 100,000 cells | 118,683 cells at `LANES` = 4 | synthesis | LANES chosen by trial synthesis |
+| Size | about 100,000 cells | 118,673 cells at `LANES` = 4 (138,609 placed with tree, repair and fill) | l4-signoff-1 | LANES chosen by trial synthesis |
 | Utilization | 62% at first placement | 61.3% (floorplan check) | l4-route-1 | met |
-| Scan shift simulation | every chain shifts | 16 of 16 chains, walking one and pattern | placed netlist of bb4c1a5 | met there, to repeat on the routed netlist |
-| Four-state reset check | no control output unknown after reset | none unknown | placed netlist of bb4c1a5 | met there, to repeat |
-| Insertion delay, skew | 3.0 ns, 0.7 ns, every corner | 2.76 ns, 0.56 ns worst (slow corner) | clock tree check, a2637c1 | to repeat |
-| Static IR drop | 1.6% per rail at measured power | shift 1.28%; functional 1.70% on VSS | IR check, a2637c1 | open (pending) |
-| Idle power | at most 15% of full load | 5.97% | idle power check, earlier clock tree run | to repeat |
-| Bench runs | all pass | 12 of 12, and 12 extra BIST fault runs | bench, Verilator and four-state simulator | met |
-| Equivalence, layout netlist against RTL | proven | proven through the synthesized netlist (global-route netlist of bb4c1a5) | equivalence check | met there; CI proves the global-route netlist |
-| Coverage | 90% lines and branches | 95.5% lines, 92.4% branches | sign-off coverage check | met, in CI |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | sign-off mutants check | met |
-| DRC, LVS, antennas | clean | no GDS yet | | open |
+| Scan shift simulation | every chain shifts | 16 of 16 chains, 12,229 flops, walking one and pattern | routed netlist, l4-signoff-1 | met |
+| Four-state reset check | no control output unknown after reset | none unknown | routed netlist, l4-signoff-1 | met |
+| Insertion delay, skew | 3.0 ns, 0.7 ns, every corner | core 3.17 ns, skew 0.53 ns (slow); shift groups up to 4.30 ns, test_clk0 skew 1.26 ns | clock tree check, l4-signoff-1 | open (pending) |
+| Static IR drop | 1.6% per rail at measured power | functional VDD 2.17%, shift VDD 1.81% (project check); 0.71% in the sign-off command's check | IR check, l4-signoff-1 | open (pending) |
+| Idle power | at most 15% of full load | 6.31% (4.65 of 73.7 mW) | idle power check, l4-signoff-1 | met |
+| Hold-buffer area | under 2% of cell area | 0.77% | hold area check, l4-signoff-1 | met |
+| Bench runs | all pass | 12 of 12, 12 extra BIST fault runs, and the gate-level runs of the sign-off command | l4-signoff-1 | met |
+| Equivalence, layout netlist against RTL | proven | sign-off equiv passes on the routed netlist; the project's proof passes on the global-route netlist; the sign-off rtl check does not pair the SRAM clock gate copies | l4-signoff-1, CI | rtl check open (pending, tool:) |
+| Crossings | every crossing listed and of its scheme | 12 of 12 items after the entries were added | single-check rerun on l4-signoff-1 | met |
+| Coverage | 90% lines and branches | 95.5% lines, 92.4% branches | l4-signoff-1 | met, in CI |
+| Mutants | 26 of 30, 14 of 20 control | 90.0% of all, 80.0% of control | l4-signoff-1 | met |
 
-The routing work is recorded in `runs/route_congestion.rst`: the bank logic
+Not done yet, and known weaknesses:
+
+- CI runs the flow through global routing only; the detailed route takes
+  about 100 minutes and its violations are not yet few enough to extract
+  cleanly. CI's equivalence proof is on the global-route netlist.
+- No repair on extracted wires, no antenna repair after detailed routing and
+  no electrical repair after global routing yet; the reset is distributed by
+  a chain of repair buffers rather than a tree.
+- The reg_clk tree is not balanced against the core tree, which matters in
+  the test modes, where test_clk0 drives both.
+- The sign-off run with `--record` (`runs/signoff.csv`) waits for a route
+  without shorts.
+- RTL freeze is not declared: the route calls for an RTL change first.
+
+The remaining route violations sit in the corners of the state channel's
+west mouth, where 753 nets cross 251 um and the placer also put the
+crossbar into the state channel; the next step is an RTL change that sends
+the state to the lanes one 64-bit word a cycle (about 190 fewer wires there;
+`runs/route_congestion.rst`). Earlier routing work in the same record: the bank logic
 had spread into the wrong channels and reached its pins across the macros,
 lane cells in the FIFO column reached their lane through the narrow rows
 between the macros, and the state store's 1,280 lane wires met at one
@@ -89,12 +115,13 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | Every bench run in Verilator and in the four-state simulator |
 | `make model-test` | The reference model's own tests |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make flow` | Synthesis, floorplan, scan swap, power grid, placement with scan stitching, clock tree and global routing, with the floorplan, log and route checks; `make check-droute` adds the detailed route, which cannot end yet because extraction refuses a route with shorts |
+| `make flow` | Synthesis, floorplan, scan swap, power grid, placement with scan stitching, clock tree and global routing, with the floorplan, log and route checks; `make check-droute` adds the detailed route (about 100 minutes, not in CI) |
 | `make scan-sim`, `make reset-xcheck` | Scan shift simulation and four-state reset check on the latest netlist |
 | `make physical-checks` | IR drop, idle power, hold-buffer area and clock tree checks on the latest layout database |
 | `make equivalence` | Equivalence of the global-route netlist with the RTL |
 | `make views` | Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner |
-| `make signoff` | Layout to GDS and views, the physical and gate-level checks, and the full sign-off run (not run yet) |
+| `make signoff` | Layout to GDS and views, the full sign-off run in every mode, then the project's gate-level and physical checks; fails if the command fails or an own check fails |
+| `make picture` | The layout picture `runs/layout.png` from the GDS |
 | `make early` | Early sign-off on the placed DEF |
 
 `build/` holds every result and is rebuilt from the committed files.
