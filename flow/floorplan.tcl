@@ -45,6 +45,15 @@ if {$lanes < 2 || $lanes % 2 || [llength $banks] != $lanes || [llength $error_qu
     error "floorplan needs an even number of lanes, one bank per lane, one error queue and one state macro per four lanes"
 }
 
+# Name the unit of a cell
+# The state macros' wrappers count apart from the rest of the state store, because only they stand in
+# the state channel.
+proc unit_of {name} {
+    if {[regexp {^u_state_store\.g_ram\[\d+\]\.} $name]} { return u_state_ram }
+    regexp {^(g_\w+\[\d+\]\.\w+|\w+)} $name unit
+    return $unit
+}
+
 # Measure cell area with every flop at its scan size
 set scan_area {}
 foreach {plain scan} $scan_twins {
@@ -63,7 +72,7 @@ foreach inst [$block getInsts] {
     }
     if {[dict exists $scan_area [$master getName]]} { set area [dict get $scan_area [$master getName]] }
     set cell_area [expr {$cell_area + $area}]
-    regexp {^(g_\w+\[\d+\]\.\w+|\w+)} [plain_name $inst] unit
+    set unit [unit_of [plain_name $inst]]
     if {[string index $unit 0] eq "_"} { set unit top }
     if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
     dict incr unit_cells $unit
@@ -128,11 +137,11 @@ proc units_area {pattern} {
 
 # Name the units that each bank channel holds
 # A bank pair's channel holds the logic of both banks, and the lowest one also the report transmitter,
-# whose pins lie beside it. The state channel takes the state store.
+# whose pins lie beside it. The state channel takes the state macros' wrappers.
 set tier_patterns {}
 foreach tier $bank_tiers {
     if {[lindex $tier 0] in $states} {
-        lappend tier_patterns {^u_state_store$}
+        lappend tier_patterns {^u_state_ram$}
         continue
     }
     set indices [lmap bank $tier { regsub {^g_bank\[(\d+)\]\..*} [plain_name $bank] {\1} }]
@@ -141,9 +150,10 @@ foreach tier $bank_tiers {
     lappend tier_patterns $pattern
 }
 
-# Count the wires between the state store and the rest
-# Every wire from the lanes reaches the store through the west mouth of its channel, on the two
-# horizontal layers. Clock, reset and scan nets, which have the largest fanouts, are left out.
+# Count the wires between the state macros' wrappers and the rest
+# Every wire from the rest of the state store reaches a wrapper through the west mouth of the state
+# channel, on the two horizontal layers. Clock, reset and scan nets, which have the largest fanouts, are
+# left out.
 set state_wires 0
 foreach net [$block getNets] {
     set iterms [$net getITerms]
@@ -151,12 +161,12 @@ foreach net [$block getNets] {
     set inside 0
     set outside 0
     foreach iterm $iterms {
-        if {[string match u_state_store.* [plain_name [$iterm getInst]]]} { set inside 1 } else { set outside 1 }
+        if {[unit_of [plain_name [$iterm getInst]]] eq "u_state_ram"} { set inside 1 } else { set outside 1 }
     }
     if {$inside && $outside} { incr state_wires }
 }
 set state_mouth [expr {$state_wires * $horizontal_pitch / (2 * $channel_track_share) + 2 * $macro_halo}]
-puts [format "State store: %d wires to the rest, a mouth of %.1f um" $state_wires $state_mouth]
+puts [format "State macro wrappers: %d wires to the rest, a mouth of %.1f um" $state_wires $state_mouth]
 
 # Size each channel from its logic
 # Every channel gets the height that its logic needs at zone density, the state channel at least
@@ -170,7 +180,7 @@ set channel_needs [lmap pattern $tier_patterns {
 set fixed 0.0
 set scaled 0.0
 foreach need $channel_needs pattern $tier_patterns {
-    if {$pattern eq {^u_state_store$}} {
+    if {$pattern eq {^u_state_ram$}} {
         set fixed [expr {$fixed + max($need, $state_mouth)}]
     } else {
         set scaled [expr {$scaled + $need}]
@@ -178,7 +188,7 @@ foreach need $channel_needs pattern $tier_patterns {
 }
 set channel_scale [expr {($channel_free - $fixed) / $scaled}]
 set channel_heights [lmap need $channel_needs pattern $tier_patterns {
-    if {$pattern eq {^u_state_store$}} { set need [expr {max($need, $state_mouth) / $channel_scale}] }
+    if {$pattern eq {^u_state_ram$}} { set need [expr {max($need, $state_mouth) / $channel_scale}] }
     expr {floor($need * $channel_scale / $row_height) * $row_height}
 }]
 foreach height $channel_heights pattern $tier_patterns {
@@ -209,19 +219,25 @@ set queue_band [expr {ceil([units_area {^u_error_queue$}] / ($queue_width * $zon
 set lane_zone_width [expr {$core_width - $input_zone_width - $fifo_width - $bank_width}]
 
 # Leave a strip at the east side of the lane zone
-# The strip takes the crossbar, between the lanes and the mouths of the bank channels, and what the
-# state channel has no room for.
-set state_room 0.0
-foreach tier $bank_tiers height $channel_heights {
-    if {[lindex $tier 0] in $states} {
-        set state_room [expr {$state_room + ($height - 2 * $macro_halo) * $bank_width * $zone_density}]
-    }
-}
-set strip_area [expr {[units_area {^u_map_crossbar$}] + max(0.0, [units_area {^u_state_store$}] - $state_room)}]
+# The strip takes the crossbar, between the lanes and the mouths of the bank channels, so that only
+# arbitrated requests enter each channel.
+set strip_area [units_area {^u_map_crossbar$}]
 set strip_width [expr {ceil($strip_area / ($core_height * $region_density_target) / $site_width) * $site_width}]
+
+# Leave a block at the state channel's mouth
+# The block takes the state store's arbiter, write mux and response register, west of the mouth, so that
+# only the macro port enters the channel. With the state store in its channel, its 256-bit response and
+# the lanes' write words crossed the mouth, over 700 nets in 250 um. The block is twice as tall as the
+# mouth; in a strip the length of the core the placer spread the store over 900 um.
+set front_area [units_area {^u_state_store$}]
+foreach tier $bank_tiers height $channel_heights {
+    if {[lindex $tier 0] in $states} { set front_height [expr {2 * $height}] }
+}
+set front_width [expr {ceil($front_area / ($front_height * $region_density_target) / $site_width) * $site_width}]
 puts [format "Input zone %.1f um, FIFO read gap %.1f um, error queue band %.1f um" $input_zone_width $read_gap $queue_band]
 puts [format "FIFO channels %.1f um, lane zone %.1f um wide, arbiter strip %.1f um" \
     $fifo_channel $lane_zone_width $strip_width]
+puts [format "State store block %.1f x %.1f um" $front_width $front_height]
 
 # Die and rows
 initialize_floorplan -site $site \
@@ -282,6 +298,15 @@ set lane_x0 [expr {$x0 + $input_zone_width + $fifo_width}]
 set region_x0 [snap_site [expr {$lane_x0 + $macro_halo + $read_gap}]]
 set region_x1 [snap_site [expr {$bank_x - $macro_halo - $strip_width}]]
 set region_width [expr {$region_x1 - $region_x0}]
+
+# Place the state store block on the middle of the state channel
+foreach tier $bank_tiers channel $bank_channels {
+    if {[lindex $tier 0] ni $states} continue
+    lassign $channel mouth_bottom mouth_top
+}
+set front_x0 [snap_site [expr {$region_x1 - $front_width}]]
+set front_y0 [snap_row [expr {($mouth_bottom + $mouth_top - $front_height) / 2}]]
+set front_y1 [snap_row [expr {$front_y0 + $front_height}]]
 set pair_height [expr {2 * [row_ceil $fifo_height] + $fifo_channel}]
 set region_tops {}
 for {set pair 1} {$pair <= $fifo_pairs} {incr pair} {
@@ -316,7 +341,9 @@ for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
     set top [lindex $region_tops $pair]
     set region [odb::dbRegion_create $block lane_pair_$pair]
     $region setRegionType EXCLUSIVE
-    set boxes [list [list $region_x0 $bottom $region_x1 $top]]
+    set boxes [list [list $region_x0 $bottom $front_x0 $top]]
+    if {$front_y0 > $bottom} { lappend boxes [list $front_x0 $bottom $region_x1 [expr {min($top, $front_y0)}]] }
+    if {$front_y1 < $top} { lappend boxes [list $front_x0 [expr {max($bottom, $front_y1)}] $region_x1 $top] }
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
         odb::dbBox_create $region [um $bx0] [um $by0] [um $bx1] [um $by1]
@@ -345,7 +372,6 @@ for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
 set bank_x0 [snap_site $bank_x]
 set bank_x1 [expr {$x0 + $core_width}]
 foreach tier $bank_tiers pattern $tier_patterns channel $bank_channels {
-    if {[lindex $tier 0] in $states} continue
     set name bank_channel_[llength [lsearch -all -regexp [lmap r [$block getRegions] { $r getName }] {^bank_channel_}]]
     lassign $channel bottom top
     set box_bottom [snap_row [expr {$bottom + $macro_halo}]]
@@ -358,8 +384,7 @@ foreach tier $bank_tiers pattern $tier_patterns channel $bank_channels {
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        regexp {^(g_\w+\[\d+\]\.\w+|\w+)} [plain_name $inst] unit
-        if {![regexp $pattern $unit]} continue
+        if {![regexp $pattern [unit_of [plain_name $inst]]]} continue
         $group addInst $inst
         incr count
     }
@@ -370,6 +395,31 @@ foreach tier $bank_tiers pattern $tier_patterns channel $bank_channels {
         error [format "%s would run at %.1f%%, above the %.0f%% limit" $name [expr {100 * $density}] [expr {100 * $region_density_limit}]]
     }
 }
+
+# Strip and state store regions
+# Like the bank channels, they hold their units only through global placement.
+proc unit_region {name pattern box} {
+    lassign $box bx0 by0 bx1 by1
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um $bx0] [um $by0] [um $bx1] [um $by1]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![regexp $pattern [unit_of [plain_name $inst]]]} continue
+        $group addInst $inst
+        incr count
+    }
+    set area [units_area $pattern]
+    set density [expr {$area / (($bx1 - $bx0) * ($by1 - $by0))}]
+    puts [format "Region %s: x %.1f to %.1f, y %.1f to %.1f, %d cells, %.0f um2 of cells (%.1f%%)" \
+        $name $bx0 $bx1 $by0 $by1 $count $area [expr {100 * $density}]]
+    if {$density > $::region_density_limit} {
+        error [format "%s would run at %.1f%%, above the %.0f%% limit" $name [expr {100 * $density}] [expr {100 * $::region_density_limit}]]
+    }
+}
+unit_region logic_strip {^u_map_crossbar$} [list $region_x1 $y0 [snap_site [expr {$bank_x - $macro_halo}]] [expr {$y0 + $core_height}]]
+unit_region state_front {^u_state_store$} [list $front_x0 $front_y0 $region_x1 $front_y1]
 
 # Cut rows under the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -111,7 +111,7 @@ join_regions 1
 # Their regions only hold each bank's logic to its channel in global placement. Repair buffers and
 # legalization then stay free, so that no buffer of a bank net is kept out of the bank's channel.
 foreach region [$block getRegions] {
-    if {![string match bank_channel_* [$region getName]]} continue
+    if {![regexp {^(bank_channel_\d+|logic_strip|state_front)$} [$region getName]]} continue
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
     odb::dbRegion_destroy $region
 }

@@ -47,7 +47,7 @@ set utilization_tolerance 0.04
 # Electrical repair at placement adds buffers for the fanout limit of 8. The core is sized for the area
 # at the first legal placement, which was 1.087 times the synthesized area with scan flops.
 set placement_growth 1.09
-set aspect_ratio 1.3
+set aspect_ratio 1.33
 set core_margin 5.0
 set site CoreSite
 set input_zone_min 60.0
@@ -59,7 +59,7 @@ set horizontal_pitch 0.42
 set channel_track_share 0.5
 set zone_density $target_utilization
 set region_density_limit 0.70
-set region_density_target 0.68
+set region_density_target 0.695
 set macro_halo 4.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
