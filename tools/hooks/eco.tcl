@@ -1,0 +1,11 @@
+# Timing repair on extracted wires
+# laypnr's repair_routed_timing extracts the routed design, repairs setup, hold and the slew and load
+# limits, routes the changed nets again and takes back any round that ends worse.
+repair_routed_timing -rounds $::eco_rounds -setup_margin $::setup_margin -hold_margin $::routed_hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/IHP_rcx_patterns.rules] \
+    -route_args [list -droute_end_iter $::droute_iterations]
+
+# Mend the markers that the router left
+set left [finish_route]
+puts "Router markers left after finish_route: $left"
+set ::eco_done 1
