@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place cts grt droute final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
+.PHONY: flow synth floorplan scan pdn place cts grt droute eco final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
 
 # Synthesis through global routing at full size, with the floorplan, log and route checks
 # The detailed route stage and its check run on their own: extraction refuses the route while the router
@@ -57,8 +57,11 @@ grt: cts
 droute: grt
 	$(call stage,droute,$(BUILD)/grt.odb flow/droute.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/route.odb,$(LAYOUT) flow/droute.tcl)
 
-final: droute
-	$(call stage,final,$(BUILD)/route.odb flow/final.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
+eco: droute
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/eco.odb,$(LAYOUT) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
 
 PYTHON_EXE ?= python3
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -6,7 +6,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 source $platform_dir/setRC.tcl
 source flow/hooks.tcl
 

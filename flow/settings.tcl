@@ -127,6 +127,11 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set droute_iterations 8
 set droute_thread_count 8
 
+# Repair on the routed database
+# Hold is repaired to a smaller margin than before routing, since extracted wires leave less doubt.
+set eco_rounds 3
+set routed_hold_margin 0.05
+
 # Trial settings
 # A run may name a file of settings that override the ones above, to try a change in its own build
 # folder before it is committed here.

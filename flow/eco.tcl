@@ -1,0 +1,67 @@
+# Repair on the routed database
+source flow/settings.tcl
+set_thread_count $droute_thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_corners
+read_db $build_dir/route.odb
+source $platform_dir/setRC.tcl
+source flow/hooks.tcl
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Take the fillers out
+# Repair cells need the free sites; the rows are filled again at the end.
+remove_fillers
+
+# Repair setup, hold and the electrical limits on extracted wires
+# The hook extracts, repairs, routes the changed nets and extracts again, and ends by mending the
+# router's markers and counting what is left in eco_drc.rpt. Without it the stage cannot repair.
+set ::eco_done 0
+run_hook eco
+if {!$::eco_done} { error "the repair on the routed database needs the eco hook" }
+
+# Repair antennas on the detailed routes
+# Wires that the router moved or added after global routing can break the antenna ratio again.
+check_antennas -report_file $build_dir/eco_antenna_before.rpt
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+
+# Fill the rows again
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $build_dir/eco_antenna.rpt
+
+write_db $build_dir/eco.odb
+write_verilog $build_dir/eco.v
+
+# Count the nets left without wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "Unrouted nets: $unrouted"
+
+# Time the repaired route
+set ::extracted 0
+run_hook extract
+if {!$::extracted} { extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules }
+puts "Timing on extracted routes after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build_dir/eco_worst.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/eco_hold.rpt
+puts "Repaired route written to $build_dir/eco.odb"
