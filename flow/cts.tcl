@@ -16,6 +16,49 @@ source flow/regions.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 
+# Lift the region fences while the tree is built
+# The tree builder keeps its cells out of every region, so with the lane regions standing the buffers
+# for the lane zone could only stand at its edges, and the trunks zigzagged between them. The regions
+# are taken down here and set up again once the tree stands, and its cells then join the region they
+# stand in.
+set fences {}
+foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set groups [$region getGroups]
+    foreach group $groups { $region removeGroup $group }
+    lappend fences [list [$region getName] [$region getRegionType] $boxes $groups]
+    odb::dbRegion_destroy $region
+}
+
+# Place the clock muxes at the clock pins
+# Every mux on a clock pin stands in the lowest row beside the pins and is held there, so that each long
+# clock wire is part of a tree and the test clocks reach their muxes on short wires.
+set clock_ports {core_clk test_clk0 test_clk1 test_clk2 test_clk3}
+set clock_muxes {}
+set port_xs {}
+foreach name $clock_ports {
+    set port [$block findBTerm $name]
+    lappend port_xs [[$port getBBox] xMin]
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} { dict set clock_muxes [$inst getName] $inst }
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bottom_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
+set width 0
+dict for {name inst} $clock_muxes { incr width [[$inst getMaster] getWidth] }
+set x [expr {([tcl::mathop::+ {*}$port_xs] / [llength $port_xs] - $width / 2) / $site_width * $site_width}]
+foreach name [lsort [dict keys $clock_muxes]] {
+    set inst [dict get $clock_muxes $name]
+    $inst setLocation $x [[$bottom_row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+}
+detailed_placement
+dict for {name inst} $clock_muxes { $inst setPlacementStatus FIRM }
+puts "Clock muxes placed at the clock pins: [dict size $clock_muxes]"
+
 # Take the SRAM clock pins off the register tree
 # The macros are clocked ahead of their registers (see the plan's clocking section), so each macro's
 # clock pin is hung on an upper level of the finished tree instead of being balanced with the flops.
@@ -87,6 +130,15 @@ foreach entry $sram_clocks {
 }
 puts "SRAM clock gate copies: [dict size $gate_copies]"
 
+# Set the regions up again
+foreach fence $fences {
+    lassign $fence name type boxes groups
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
+    foreach group $groups { $region addGroup $group }
+}
+
 # Buffer the long SRAM branches
 global_connect
 join_regions
@@ -94,6 +146,95 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 run_hook clock_layers
+
+# Balance the register port tree against group 0
+# In the test modes test_clk0 drives the register port's tree and group 0's tree from muxes side by
+# side, and the register port's tree is the shorter. Buffers go in after its mux, one at a time, until
+# its registers' mean arrival behind the mux is within half a buffer of group 0's. reg_clk is
+# asynchronous to core_clk, so in the functional mode the chain only adds latency.
+proc source_port {iterm} {
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc register_clock_pins {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach sink [$net getITerms] {
+            if {[$sink isOutputSignal]} continue
+            set inst [$sink getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[[$sink getMTerm] getName] eq "CLK"} {
+                lappend pins $sink
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_delay {pins start} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [pin_arrival $pin]}] }
+    expr {$total / [llength $pins] - [pin_arrival $start]}
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+foreach iterm [[[$block findBTerm test_clk0] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A1"} continue
+    dict set test_muxes [source_port [$inst findITerm A0]] $inst
+}
+set core_mux [dict get $test_muxes core_clk]
+set port_mux [dict get $test_muxes reg_clk]
+set core_pins [register_clock_pins [[$core_mux findITerm X] getNet]]
+set port_pins [register_clock_pins [[$port_mux findITerm X] getNet]]
+set delay_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set chain {}
+set step 0.0
+while {1} {
+    set core_delay [mean_delay $core_pins [$core_mux findITerm A0]]
+    set port_delay [mean_delay $port_pins [$port_mux findITerm A0]]
+    set gap [expr {$core_delay - $port_delay}]
+    puts [format "Register port tree %.3f ns behind its mux, group 0 %.3f ns, %d buffers" $port_delay $core_delay [llength $chain]]
+    if {$gap <= $step / 2} break
+    if {[llength $chain] >= 16} { error "the register port tree is still [format %.3f $gap] ns short after 16 buffers" }
+    set head [[$port_mux findITerm X] getNet]
+    set buffer [odb::dbInst_create $block $delay_buffer port_clock_delay_[llength $chain]]
+    set net [odb::dbNet_create $block port_clock_delay_[llength $chain]]
+    $net setSigType CLOCK
+    set sinks {}
+    foreach iterm [$head getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+    }
+    [$buffer findITerm A] connect $head
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [[$port_mux getBBox] xMin] [[$port_mux getBBox] yMax]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {$gap - ([mean_delay $core_pins [$core_mux findITerm A0]] - [mean_delay $port_pins [$port_mux findITerm A0]])}]
+}
+foreach buffer $chain { set_dont_touch [get_cells [$buffer getName]] }
 
 # Time against the built tree
 # The port budgets count from the mean register arrival, which the constraints find once the tree
@@ -130,9 +271,6 @@ report_design_area
 # Report the SRAM clock lead
 # The lead is the mean clock arrival at the registers behind the unit's gate less the arrival at the
 # macro's clock pin.
-proc pin_arrival {iterm} {
-    return [get_property [get_pins [$iterm getName]] arrival_max_rise]
-}
 set lead_report [open $build_dir/cts_sram_lead.rpt w]
 foreach entry $sram_clocks {
     lassign $entry iterm root
