@@ -329,6 +329,18 @@ over capacity in the route check. The
      - 30,492 router, 6,738 DRC deck, 1,605 LVS shorts
      - 1.91
      - `First sign-off run <signoff_first.rst>`_
+   * - l4-grt-9
+     - commit 83cfac4 on the placement of b8c2b80; tree built with the lane
+       regions lifted, clock muxes at the clock pins, register port tree
+       balanced against group 0
+     - global route with hold repair
+     - -0.45
+     - -81
+     - +0.09
+     - 19,988 edges (1,124 short of tracks)
+     - not run
+     - 1.94
+     - `Clock trees <clock_tree.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.
