@@ -100,6 +100,7 @@ NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/route.v),$(wild
 .PHONY: scan-sim reset-xcheck
 
 scan-sim:
+	python3 scripts/scan_shift/scan_enable_proof.py $(NETLIST)
 	python3 scripts/scan_shift/scan_shift.py $(NETLIST) --stitch-report $(BUILD)/scan_chains.rpt
 
 reset-xcheck:

@@ -53,12 +53,40 @@ def driving_flop(design, output):
     raise SystemExit(f"no flop found behind {output}")
 
 
+def add_cells(text, lines):
+    """Insert declarations and cells before the end of the top module."""
+    end = text.rindex("endmodule")
+    print("added: " + " ".join(lines))
+    return text[:end] + "\n".join(lines) + "\n" + text[end:]
+
+
+def clock_gate_of(design, flop):
+    """Follow a flop's clock back through the tree's buffers to the clock gate that drives it."""
+    graph = scan_chains.Graph(design)
+    net = flop.pins["CLK"][0]
+    for _ in range(50):
+        driver = graph.drivers.get(net)
+        if driver is None:
+            break
+        instance, pin = driver
+        if instance == "assign":
+            net = pin
+        elif scan_chains.BUFFER.match(instance.master) or scan_chains.INVERTER.match(instance.master):
+            net = instance.pins["A"][0]
+        elif "GCLK" in instance.pins:
+            return instance
+        else:
+            break
+    raise SystemExit(f"no clock gate found behind {flop.name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--fault", required=True,
-                        choices=["reset-high", "break-link", "cross-clock", "scan-enable-low"])
+                        choices=["reset-high", "break-link", "cross-clock", "scan-enable-low", "scan-enable-input",
+                                 "gate-enable-low"])
     parser.add_argument("--port", default="rpt_tvalid", help="output port for reset-high")
     parser.add_argument("--chain", type=int, default=0, help="chain for the scan faults")
     arguments = parser.parse_args()
@@ -87,8 +115,19 @@ def main():
             text = rewire(text, middle.name, "CLK", other.flops[0].pins["CLK"][0])
 
         # Let the middle flop take its functional input in shift
-        else:
+        elif arguments.fault == "scan-enable-low":
             text = rewire(text, middle.name, "SCE", "1'b0")
+
+        # Drive the middle flop's scan enable from the inverse of in_tvalid, so that a held-low input hides it
+        elif arguments.fault == "scan-enable-input":
+            text = rewire(text, middle.name, "SCE", "fault_scan_enable")
+            text = add_cells(text, ["wire fault_scan_enable;",
+                                    "sg13g2_inv_1 fault_inverter (.A(in_tvalid), .Y(fault_scan_enable));"])
+
+        # Let the clock gate of the middle flop's unit follow its enable in shift
+        else:
+            gate = clock_gate_of(design, middle)
+            text = rewire(text, gate.name, "SCE", "1'b0")
 
     Path(arguments.output).write_text(text)
     print(f"written {arguments.output}")

@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--build", default="build/gate/scan_shift")
     parser.add_argument("--stitch-report", help="chain report of the stitching step to compare with")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for compile and run")
+    parser.add_argument("--hold-inputs", action="store_true",
+                        help="hold the functional inputs at 0 instead of driving them at random")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -116,6 +118,8 @@ def main():
     simulation.write_file_list(file_list, [BENCH], arguments.netlist)
     with open(file_list, "a") as handle:
         handle.write(f"+incdir+{build.resolve()}\n")
+        if arguments.hold_inputs:
+            handle.write("+functional_inputs=hold\n")
     log = build / "scan_shift.log"
     status, seconds = simulation.run(file_list, "scan_shift_tb", log, arguments.timeout,
                                      ("scan shift:", "chain ", "SCAN SHIFT"))

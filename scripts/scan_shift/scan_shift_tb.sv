@@ -31,26 +31,41 @@ module scan_shift_tb;
   wire [31:0] reg_rdata;
   wire reg_irq;
 
+  // Functional inputs, which the tester may leave at any value while the chains shift
+  logic core_clk = 1'b0;
+  logic [63:0] in_tdata = '0;
+  logic [7:0] in_tkeep = '0;
+  logic [3:0] in_tid = '0;
+  logic in_tuser = 1'b0;
+  logic in_tlast = 1'b0;
+  logic in_tvalid = 1'b0;
+  logic rpt_tready = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+
   orthoclase_sed dut (
-    .core_clk   (1'b0),
+    .core_clk   (core_clk),
     .core_rst_n (1'b1),
-    .in_tdata   (64'd0),
-    .in_tkeep   (8'd0),
-    .in_tid     (4'd0),
-    .in_tuser   (1'b0),
-    .in_tlast   (1'b0),
-    .in_tvalid  (1'b0),
+    .in_tdata   (in_tdata),
+    .in_tkeep   (in_tkeep),
+    .in_tid     (in_tid),
+    .in_tuser   (in_tuser),
+    .in_tlast   (in_tlast),
+    .in_tvalid  (in_tvalid),
     .in_tready  (in_tready),
     .rpt_tdata  (rpt_tdata),
     .rpt_tlast  (rpt_tlast),
     .rpt_tvalid (rpt_tvalid),
-    .rpt_tready (1'b0),
-    .reg_clk    (1'b0),
+    .rpt_tready (rpt_tready),
+    .reg_clk    (reg_clk),
     .reg_rst_n  (1'b1),
-    .reg_req    (1'b0),
-    .reg_we     (1'b0),
-    .reg_addr   (12'd0),
-    .reg_wdata  (32'd0),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .reg_irq    (reg_irq),
@@ -63,6 +78,40 @@ module scan_shift_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // Drive random functional inputs
+  // Every functional input and both functional clocks change at random times, unrelated to the test
+  // clocks, and one change in eight is to unknown. The chains must still shift exactly, because scan_en
+  // selects every flop's scan input and opens every clock gate. +functional_inputs=hold keeps them at
+  // 0 instead, to tell a fault on the scan path from one that the functional inputs reach.
+  bit random_inputs = 1'b1;
+  int input_changes = 0;
+  logic [31:0] input_seed = 32'h2545F491;
+
+  function automatic logic [31:0] next_random();
+    input_seed ^= input_seed << 13;
+    input_seed ^= input_seed >> 17;
+    input_seed ^= input_seed << 5;
+    return input_seed;
+  endfunction
+
+  initial begin
+    automatic string setting;
+    if ($value$plusargs("functional_inputs=%s", setting)) random_inputs = setting != "hold";
+    $display("scan shift: functional inputs %s", random_inputs ? "random" : "held at 0");
+    while (random_inputs) begin
+      automatic logic [127:0] bits = {next_random(), next_random(), next_random(), next_random()};
+      if (next_random() % 8 == 0) bits = 'x;
+      #(0.25 * (1 + next_random() % 12));
+      {core_clk, reg_clk, in_tuser, in_tlast, in_tvalid, rpt_tready, reg_req, reg_we} = bits[7:0];
+      in_tkeep = bits[15:8];
+      in_tid = bits[19:16];
+      reg_addr = bits[31:20];
+      reg_wdata = bits[63:32];
+      in_tdata = bits[127:64];
+      input_changes++;
+    end
+  end
 
   // Bits shifted into each chain
   bit stream [CHAINS][SHIFTS];
@@ -157,6 +206,7 @@ module scan_shift_tb;
                known_early[chain], pass ? "PASS" : "FAIL");
     end
 
+    if (random_inputs) $display("scan shift: %0d changes of the functional inputs", input_changes);
     if (failures == 0) $display("SCAN SHIFT PASS");
     else $display("SCAN SHIFT FAIL (%0d chains)", failures);
     $finish;

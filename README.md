@@ -116,7 +116,7 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model-test` | The reference model's own tests |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make flow` | Synthesis, floorplan, scan swap, power grid, placement with scan stitching, clock tree and global routing, with the floorplan, log and route checks; `make check-droute` adds the detailed route (about 100 minutes, not in CI) |
-| `make scan-sim`, `make reset-xcheck` | Scan shift simulation and four-state reset check on the latest netlist |
+| `make scan-sim`, `make reset-xcheck` | Scan enable proof and scan shift simulation, and the four-state reset check, on the latest netlist |
 | `make physical-checks` | IR drop, idle power, hold-buffer area and clock tree checks on the latest layout database |
 | `make equivalence` | Equivalence of the global-route netlist with the RTL |
 | `make views` | Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner |
