@@ -53,13 +53,13 @@ set_input_delay {*}$group0_edge -min 0.0 $group0_in
 set_output_delay {*}$group0_edge -max 9.0 $group0_out
 set_output_delay {*}$group0_edge -min 0.0 $group0_out
 
-# Report output on group 2
-set group2_edge [at_mean_arrival test_clk2]
+# Report port on group 0
+# The report formatter and the error queue run on the report clock gate, which hangs on group 0.
 set report_out [get_ports {rpt_tdata[*] rpt_tlast rpt_tvalid}]
-set_input_delay {*}$group2_edge -max 9.0 [get_ports rpt_tready]
-set_input_delay {*}$group2_edge -min 0.0 [get_ports rpt_tready]
-set_output_delay {*}$group2_edge -max 9.0 $report_out
-set_output_delay {*}$group2_edge -min 0.0 $report_out
+set_input_delay {*}$group0_edge -max 9.0 [get_ports rpt_tready]
+set_input_delay {*}$group0_edge -min 0.0 [get_ports rpt_tready]
+set_output_delay {*}$group0_edge -max 9.0 $report_out
+set_output_delay {*}$group0_edge -min 0.0 $report_out
 
 # Resets
 # The tester holds both resets released while the chains shift; a pattern resets the block only in
