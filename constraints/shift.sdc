@@ -16,6 +16,22 @@ set_case_analysis 1 [get_ports test_mode]
 # The tester holds scan_en high while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# Scan flop data inputs
+# scan_en holds SCE high on every scan flop while the chains shift, so each flop loads SCD and its D
+# input reaches no state. The Liberty checks D against CLK whatever SCE is, so that check is disabled
+# here, setup and hold alike. The chain links into SCD stay timed, and the functional paths into D are
+# timed in capture.
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
+set_disable_timing -from CLK -to D $scan_flops
+
+# Root clock gate enables
+# scan_en also holds SCE high on every root clock gate, so each gate passes its clock whatever its
+# GATE input is, and the check of GATE against CLK is disabled here as well. The scan enable proof
+# among the scan shift checks shows both from the cells' Liberty functions and the netlist's scan_en
+# wiring.
+set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
+set_disable_timing -from CLK -to GATE $clock_gates
+
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -60,6 +76,12 @@ set_input_delay {*}$group0_edge -max 9.0 [get_ports rpt_tready]
 set_input_delay {*}$group0_edge -min 0.0 [get_ports rpt_tready]
 set_output_delay {*}$group0_edge -max 9.0 $report_out
 set_output_delay {*}$group0_edge -min 0.0 $report_out
+
+# Ready output from the BIST flag
+# in_tready also depends on the BIST flag, which shifts on test_clk3 15 ns into the cycle and so can
+# never meet a strobe 9 ns before the next test_clk0 edge. The tester compares only the chain outputs
+# while the chains shift, so this crossing is bounded to one test clock period instead.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks test_clk3] -to [get_ports in_tready]
 
 # Resets
 # The tester holds both resets released while the chains shift; a pattern resets the block only in
