@@ -329,6 +329,17 @@ over capacity in the route check. The
      - 30,492 router, 6,738 DRC deck, 1,605 LVS shorts
      - 1.91
      - `First sign-off run <signoff_first.rst>`_
+   * - l4-grt-scan
+     - flow of b8c2b80 through global routing; shift and capture timed with
+       the scan constraints of e38e6b6
+     - global route, scan mode timing
+     - shift +8.00, capture +3.20 (slow)
+     - 0 in both
+     - shift -1.20, capture -1.94 (slow)
+     - not read
+     - not run
+     - not read
+     - `Scan mode timing <scan_mode_timing.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.
