@@ -34,12 +34,36 @@ foreach region [$block getRegions] {
 # Every mux on a clock pin stands in the lowest row beside the pins and is held there, so that each long
 # clock wire is part of a tree and the test clocks reach their muxes on short wires.
 set clock_ports {core_clk test_clk0 test_clk1 test_clk2 test_clk3}
+
+# Find the loads of a clock input
+# The test clocks are plain inputs in the functional constraints, so placement may have put a port
+# buffer or repair buffers and inverter pairs on them; the loads are found through those.
+proc port_loads {name} {
+    set loads {}
+    set pending [list [[$::block findBTerm $name] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match $::buffer_cells $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
 set clock_muxes {}
 set port_xs {}
 foreach name $clock_ports {
     set port [$block findBTerm $name]
     lappend port_xs [[$port getBBox] xMin]
-    foreach iterm [[$port getNet] getITerms] {
+    foreach iterm [port_loads $name] {
         set inst [$iterm getInst]
         if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} { dict set clock_muxes [$inst getName] $inst }
     }
@@ -194,7 +218,7 @@ proc pin_arrival {iterm} {
     return [get_property [get_pins [$iterm getName]] arrival_max_rise]
 }
 
-foreach iterm [[[$block findBTerm test_clk0] getNet] getITerms] {
+foreach iterm [port_loads test_clk0] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] ne "A1"} continue
     dict set test_muxes [source_port [$inst findITerm A0]] $inst

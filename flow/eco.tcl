@@ -23,16 +23,19 @@ remove_fillers
 
 # Repair setup, hold and the electrical limits on extracted wires
 # The hook extracts, repairs, routes the changed nets and extracts again, and ends by mending the
-# router's markers and counting what is left in eco_drc.rpt. Without it the stage cannot repair.
+# router's markers. Without it the stage cannot repair.
 set ::eco_done 0
 run_hook eco
 if {!$::eco_done} { error "the repair on the routed database needs the eco hook" }
 
 # Repair antennas on the detailed routes
 # Wires that the router moved or added after global routing can break the antenna ratio again.
+# The router runs to its end here, because the jumpers of a few hundred nets route in seconds. The
+# finish hook mends what it leaves and counts the rest in eco_drc.rpt.
 check_antennas -report_file $build_dir/eco_antenna_before.rpt
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+run_hook finish
 
 # Fill the rows again
 filler_placement $filler_cells

@@ -464,15 +464,20 @@ foreach inst $placed_macros {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Close the vertical layers beside the bank column
+# Close the vertical layers beside the bank macros
 # The bank macros end a fraction of a micron short of the east core edge. The few tracks between them
 # and the die edge drew vertical wires past the macros, which detailed routing could not fit, so vertical
-# routes go through the lane zone instead.
+# routes go through the lane zone instead. The channels stay open to the edge: a closed strip there
+# left the channels' own Metal2 wires at the core edge too close to it.
 set column_x1 [tcl::mathfunc::max {*}[lmap inst [concat $banks $states] { [$inst getBBox] xMax }]]
 set die_box [$block getDieArea]
-foreach layer_name {Metal2 Metal4} {
-    odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
-        $column_x1 [$die_box yMin] [$die_box xMax] [$die_box yMax]
+foreach inst [concat $banks $states] {
+    set box [$inst getBBox]
+    set bottom [expr {max([$die_box yMin], [$box yMin] - [um $macro_halo])}]
+    set top [expr {min([$die_box yMax], [$box yMax] + [um $macro_halo])}]
+    foreach layer_name {Metal2 Metal4} {
+        odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] $column_x1 $bottom [$die_box xMax] $top
+    }
 }
 
 # Floorplan figures

@@ -38,10 +38,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair hold on global routes
-# Setup is left to the repair on extracted wires after detailed routing. On global routes, electrical
-# and setup repair rebuilt the reset tree along detours and left the worst slack 4 ns lower.
+# Repair setup and hold on global routes
+# The reset trees and the SRAM read nets are kept from repair, which had rebuilt the reset along
+# detours on global routes.
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement

@@ -10,6 +10,7 @@ foreach lib $macro_slow_libs { read_liberty $lib }
 read_db $build_dir/pdn.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+source flow/hooks.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -103,6 +104,21 @@ foreach macro [$block getInsts] {
 }
 puts "Anchored $anchored SRAM read registers at their pins"
 
+# Keep the SRAM read nets unbuffered
+# The macros' outputs allow 64 fF. Repair put a buffer on most read nets, and the legalizer then moved
+# some of those buffers hundreds of microns from the pin edge, past the limit. The anchored register
+# stands at its pin, so the net needs no buffer.
+set read_nets 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$iterm getNet] setDoNotTouch 1
+        incr read_nets
+    }
+}
+puts "SRAM read nets kept from repair: $read_nets"
+
 # Global placement
 global_placement -timing_driven -density $place_density
 join_regions 1
@@ -122,6 +138,14 @@ report_tns
 
 # Scan chains
 source flow/scan_stitch.tcl
+
+# Reset trees
+source flow/reset_tree.tcl
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that its outside load and slew meet one cell.
+buffer_ports -inputs -outputs
+run_hook port_buffers
 
 # Electrical repair
 repair_design

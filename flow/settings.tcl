@@ -94,6 +94,13 @@ set supply_taps_per_edge 5
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.66
+# A reset net to this many flops or more gets a tree of its own: fanout 8 at the leaves, 4 above.
+set reset_tree_min_loads 500
+set reset_leaf_fanout 8
+set reset_upper_fanout 4
+set reset_leaf_buffer sg13g2_buf_4
+set reset_upper_buffer sg13g2_buf_8
+set reset_root_buffer sg13g2_buf_16
 set setup_margin 0.0
 set buffer_cells sg13g2_buf_*
 set rebuffer_chain_min 4
