@@ -28,10 +28,9 @@ endef
 
 .PHONY: flow synth floorplan scan pdn place cts grt droute eco final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
 
-# Synthesis through global routing at full size, with the floorplan, log and route checks
-# The detailed route stage and its check run on their own: extraction refuses the route while the router
-# leaves shorts, so the stage cannot end yet.
-flow: check-floorplan check-logs check-route
+# Synthesis through the detailed route and the repair on it at full size, with the floorplan, log and
+# route checks
+flow: check-floorplan check-logs check-route check-droute
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl constraints/flow.sdc,$(BUILD)/synth.v,$(SYNTHESIZE) $(BUILD))
@@ -88,14 +87,14 @@ picture: gds
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
-check-logs: grt
-	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt
+check-logs: final
+	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt droute eco final
 
 check-route: grt
 	python3 scripts/route_check.py $(BUILD)/grt_congestion_repair.rpt $(BUILD)/grt.log signoff/pending
 
-check-droute: droute
-	python3 scripts/droute_check.py $(BUILD)/droute_drc.rpt $(BUILD)/droute.log signoff/pending
+check-droute: eco
+	python3 scripts/droute_check.py $(BUILD)/eco_drc.rpt $(BUILD)/eco.log signoff/pending
 
 # Gate-level checks, on the latest layout netlist
 NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/route.v),$(wildcard $(BUILD)/place.v),$(BUILD)/final.v)
@@ -126,9 +125,9 @@ clock-tree:
 
 physical-checks: idle-power ir-drop hold-area clock-tree
 
-# Equivalence of the last layout netlist with the RTL, scan held off
-equivalence: grt
-	$(EQUIVALENCE) $(BUILD)/grt.v signoff/pending
+# Equivalence of the routed netlist with the RTL, scan held off
+equivalence: final
+	$(EQUIVALENCE) $(BUILD)/final.v signoff/pending
 
 # Full sign-off from a clean checkout: layout to GDS, the sign-off command in every mode, and the
 # project's own checks
