@@ -4,7 +4,7 @@ import re
 import sys
 
 DRC_KEY = "route_drc"
-SLACK_KEY = "route_slack"
+SLACK_KEY = "routed_slack"
 
 
 def read_drc(path):
