@@ -239,7 +239,7 @@ while {1} {
     if {[llength $chain] >= 16} { error "the register port tree is still [format %.3f $gap] ns short after 16 buffers" }
     set head [[$port_mux findITerm X] getNet]
     set buffer [odb::dbInst_create $block $delay_buffer port_clock_delay_[llength $chain]]
-    set net [odb::dbNet_create $block port_clock_delay_[llength $chain]]
+    set net [odb::dbNet_create $block port_clock_delay_net_[llength $chain]]
     $net setSigType CLOCK
     set sinks {}
     foreach iterm [$head getITerms] {

@@ -41,7 +41,7 @@ proc build_reset_tree {net} {
             set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
             incr created
             set buffer [odb::dbInst_create $::block $master reset_tree_${base}_$created]
-            set branch [odb::dbNet_create $::block reset_tree_${base}_$created]
+            set branch [odb::dbNet_create $::block reset_tree_net_${base}_$created]
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $buffer setPlacementStatus PLACED
             foreach load $part {
@@ -65,7 +65,7 @@ proc build_reset_tree {net} {
     set master [$::db findMaster $::reset_root_buffer]
     lassign [load_position $driver] x y
     set root [odb::dbInst_create $::block $master reset_tree_${base}_root]
-    set trunk [odb::dbNet_create $::block reset_tree_${base}_root]
+    set trunk [odb::dbNet_create $::block reset_tree_net_${base}_root]
     $root setLocation $x $y
     $root setPlacementStatus PLACED
     foreach load $loads {
