@@ -242,9 +242,11 @@ standard-cell area over core area less the macros' LEF area, measured at the
 first legal placement of the scan netlist, and starts at 62%. The floorplan
 script takes the synthesized cell area with every flop at its scan size
 (1.74 mm2), allows 9% for growth at placement, and sizes the core for 62% of
-what the macros leave: 1.40 + 1.90 / 0.62 = 4.46 mm2, or 2405 x 1856 um
-(1.30:1) in whole rows and sites. The outline is fixed at RTL freeze from the
-measured area.
+what the macros leave: 1.40 + 1.90 / 0.62 = 4.46 mm2, or 2435 x 1833 um
+(1.33:1) in whole rows and sites. The ratio is 1.33 rather than 1.30 because
+the lane zone also holds the state store's block (below), and the wider
+outline keeps the lane-pair regions under 70%. The outline is fixed at RTL
+freeze from the measured area.
 
 Zones from west to east:
 
@@ -255,7 +257,7 @@ Zones from west to east:
      - Width (um)
      - Contents
    * - Input
-     - 76
+     - 85
      - Stream pins at mid-height and the input logic that the FIFO column
        has no room for
    * - FIFO column
@@ -265,21 +267,23 @@ Zones from west to east:
        channel. The rows that the macros leave free hold the scanner, the
        dispatcher, the registers and the BIST controller.
    * - Lanes
-     - 859
-     - Two lane-pair regions in equal bands, a 29 um read gap on the west
-       side and a 33 um strip for the crossbar on the east side
+     - 879
+     - Two lane-pair regions in equal bands, a 30 um read gap on the west
+       side, a 33 um strip for the crossbar on the east side, and beside it
+       a 197 x 302 um block for the state store at the state channel's mouth
    * - Bank column
      - 784
-     - Banks 0 and 1 facing a 401 um channel that holds their logic and the
-       report transmitter, the state macro facing down into a 249 um channel
-       that holds the state store, and banks 2 and 3 facing a 363 um channel
+     - Banks 0 and 1 facing a 439 um channel that holds their logic and the
+       report transmitter, the state macro facing down into a 151 um channel
+       that holds its wrapper, and banks 2 and 3 facing a 397 um channel
 
-The FIFO column holds 5 x 223 um of macros in its 1856 um, and the bank
+The FIFO column holds 5 x 223 um of macros in its 1833 um, and the bank
 column 4 x 193 + 68 = 839 um, so both fit with room to spare, and the
 floorplan script stops when a stack does not fit. The lane zone is narrower
 than a two-port macro, so the error queue stands at the south end of the
 FIFO column. Each lane-pair region is a band of the lane zone, half the core
-high (0.73 mm2 each for 0.49 mm2 of lane cells, 67%). Lane cells are kept
+high, less the state store's block (0.71 mm2 each for 0.49 mm2 of lane
+cells, 69%). Lane cells are kept
 out of the FIFO column, because from there they reached the rest of their
 lane only through the rows between the macros, and those rows overflowed.
 No region may exceed 70% density at the first placement.
@@ -290,10 +294,16 @@ placement holds each bank's logic to the channel that its macro's pins face,
 through a region that is released once the cells stand, so that repair
 buffers stay free. Placed by wire length alone, half of a bank's logic went
 to the next channel and reached its pins across the macros in between, which
-block every vertical layer. The state channel is sized for its wires
-instead: 580 nets join the state store to the lanes, and at half the tracks
-of Metal3 and Metal5 they need a 250 um mouth. The lanes hand their state to
-the store in 64-bit words for the same reason (see the unit descriptions).
+block every vertical layer. The state channel holds only the state macro's
+wrapper and is sized for its wires: 344 nets join the wrapper to the rest of
+the state store, and at half the tracks of Metal3 and Metal5 they need a
+151 um mouth. The rest of the state store (the arbiter, the write mux and the
+256-bit response register) stands in its own block west of the mouth, held
+there through global placement like the bank logic, so that the response to
+the four lanes and their write words never cross the mouth. With the whole
+store in its channel, over 700 nets crossed a 250 um mouth and the router
+could not close it. The lanes hand their state to the store in 64-bit words
+(see the unit descriptions).
 The layout records give every figure of the derivation.
 
 Macros keep orientations N and FN or S and FS, never rotated, so their Metal4

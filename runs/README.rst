@@ -352,6 +352,81 @@ over capacity in the route check. The
      - not run
      - not read
      - `Scan mode timing <scan_mode_timing.rst>`_
+   * - l4-fp15
+     - trial floorplan, not committed: the crossbar and the whole state
+       store in one strip the height of the core
+     - global route
+     - -0.73
+     - not read
+     - +0.10
+     - 1 edge short of free tracks, 16,736 tracks over 115%
+     - not run
+     - 1.92
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-fp16
+     - floorplan of c34e496: state store block at the state channel's mouth,
+       outline 1.33:1
+     - detailed route and repair (eco stage of 091d10c)
+     - -1.04 (extracted); -1.48 (sign-off slack check, func slow)
+     - -419 (extracted)
+     - +0.08
+     - 0 edges short of free tracks, 7,847 tracks over 115%
+     - 0 router violations, sign-off antenna check clean
+     - 1.92
+     - `Global route congestion <route_congestion.rst>`_
+   * - l4-route-5
+     - l4-fp16 with the clock trees of 83cfac4, the reset tree and the SRAM
+       read nets kept from repair (6f67486 without its later parts)
+     - detailed route and repair
+     - -1.79 (extracted); -2.34 (sign-off, func slow)
+     - -412 (extracted)
+     - +0.06
+     - 0 edges short of free tracks, 8,685 tracks over 115%
+     - 0 router violations
+     - 1.93
+     - `Route closure <route_closure.rst>`_
+   * - l4-route-6
+     - l4-route-5 repaired again with every gaining round kept
+     - repair on the routed database
+     - +0.01 (extracted)
+     - 0
+     - +0.06
+     - as l4-route-5
+     - 7 markers left by the last route
+     - 1.93
+     - `Route closure <route_closure.rst>`_
+   * - l4-route-7
+     - l4-route-6 with the layout tool aiming every stage at sign-off timing
+     - detailed route and repair
+     - -2.53 (extracted, sign-off view)
+     - -4,091
+     - +0.01
+     - not read
+     - not read
+     - 2.15
+     - `Route closure <route_closure.rst>`_, not kept
+   * - l4-route-8
+     - flow of 6f67486 (setup repair on global routes, port buffers, every
+       gaining round kept), with the closed strip east of the banks
+     - detailed route and repair
+     - +0.02 (extracted); -0.44 (sign-off, func slow)
+     - 0 (extracted); -170 (sign-off)
+     - +0.06
+     - not read
+     - 2 Metal2 spacing markers at the closed strip
+     - 1.96
+     - `Route closure <route_closure.rst>`_
+   * - l4-signoff-2
+     - flow of 465aca1, closures only beside the bank macros; sign-off in
+       all four modes with ``--record``
+     - GDS, sign-off run, own checks
+     - +0.03 (extracted); sign-off in the record
+     - 0 (extracted)
+     - +0.08 (extracted)
+     - 0 edges short of free tracks; 19,860 edges over the adjusted capacity
+     - 0 router violations
+     - 1.97
+     - `Route closure <route_closure.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

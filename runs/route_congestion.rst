@@ -269,3 +269,56 @@ takes about 190 wires out of the mouth for about 500 more registers; the
 other is to open the state store to the lane zone (its macro above the lane
 zone, with the store's logic in a band beside the lanes), which needs room
 that the lane bands at 67% do not have at this outline.
+
+The state store's block
+-----------------------
+
+Of the 753 nets through the mouth, the state macro's wrapper needs only
+344. The rest come from the store's arbiter, its write mux and its 256-bit
+response register, which the placer had put inside the channel beside the
+macro, so the lanes' write words and the response to the four lanes crossed
+the mouth. The floorplan now gives those cells a block of the lane zone west
+of the mouth (197 x 302 um, twice the mouth's height), holds the crossbar in
+its strip, and sizes the state channel for the wrapper alone (151 um). Both
+regions hold their cells through global placement only, like the bank
+channels. The block takes 41,400 um2 from the lane-pair regions, so the
+outline went from 1.30:1 to 1.33:1 at the same core area, and the lane-pair
+regions run at 69.2% and 67.6% at the first placement (70% allowed).
+
+A first trial (fp15) held the crossbar and the whole state store in one strip
+the height of the core. The placer spread the store over 900 um of the strip
+and the overflow moved into the lane zone beside it (16,736 tracks over
+115%), so the store got a block of its own (fp16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gcell edges short of free tracks
+     - Tracks over 115%
+     - Worst place (share of what the router can fill)
+     - WNS on global routes (ns)
+     - Detailed route
+   * - committed (fp of 36001a3)
+     - 42
+     - 7,241
+     - state channel mouth, 153%
+     - -1.00
+     - about 900 violations after nine iterations, 100 minutes
+   * - fp15, one strip
+     - 1
+     - 16,736
+     - lane zone beside the strip, 176%
+     - -0.73
+     - not run
+   * - fp16, store block (c34e496)
+     - 0
+     - 7,847
+     - lane zone by the FIFO column, 152%
+     - -0.75
+     - clean after the fifth iteration, 4 minutes
+
+On fp16 the repair on the routed database (eco stage of 091d10c) took setup
+from -1.46 to -1.04 ns on extracted wires, added antenna jumpers on 414 nets
+(the 30% margin) and left no router violation, no antenna violation and no
+unrouted net. The sign-off command's antenna check passed on that layout.
