@@ -45,7 +45,7 @@ pdn: scan
 	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(BUILD)/pdn.odb,$(LAYOUT) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS),$(BUILD)/place.odb,$(LAYOUT) flow/place.tcl)
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/place.odb,$(LAYOUT) flow/place.tcl)
 
 cts: place
 	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/cts.odb,$(LAYOUT) flow/cts.tcl)
