@@ -417,10 +417,10 @@ over capacity in the route check. The
      - 1.96
      - `Route closure <route_closure.rst>`_
    * - l4-signoff-2
-     - flow of 465aca1, closures only beside the bank macros; sign-off in
+     - flow of 732c164, closures only beside the bank macros; sign-off in
        all four modes with ``--record``
      - GDS, sign-off run, own checks
-     - +0.03 (extracted); sign-off in the record
+     - +0.03 (extracted); -0.36 (sign-off, func slow)
      - 0 (extracted)
      - +0.08 (extracted)
      - 0 edges short of free tracks; 19,860 edges over the adjusted capacity

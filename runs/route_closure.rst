@@ -114,10 +114,10 @@ l4-signoff-2 ends with no marker.
      - +0.02
      - -0.44
    * - l4-signoff-2
-     - closures beside the bank macros only (465aca1)
+     - closures beside the bank macros only (732c164)
      - -0.23
      - +0.03
-     - in the sign-off record below
+     - -0.36, output setup -0.21 (runs/signoff_l4_2.txt)
 
 Not done in these runs: a repair margin on the routed database that would
 cover the difference to sign-off (a trial with 0.5 ns was started and not
