@@ -4,7 +4,7 @@
 # round stands for any gain. Without it, every round after the first was taken back on one layout, and
 # setup stayed at -1.79 ns; with it and the extra rounds, the same layout met setup.
 repair_routed_timing -rounds $::eco_rounds -setup_margin $::setup_margin -hold_margin $::routed_hold_margin \
-    -extract_args [list -ext_model_file $::platform_dir/IHP_rcx_patterns.rules] \
+    -extract_args [list -ext_model_file $::rcx_rules] \
     -route_args [list -droute_end_iter $::droute_iterations] -all_gains -more_rounds
 
 # Mend the markers that the router left

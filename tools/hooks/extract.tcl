@@ -4,7 +4,7 @@
 # violations left still gets its slack measured. -pairs keeps the couplings by pairs of nets, which
 # write_spef needs. The route's violations are counted and held to the pending list by the route
 # check, not here.
-set extract_args [list -for_timing -ext_model_file $::platform_dir/IHP_rcx_patterns.rules]
+set extract_args [list -for_timing -ext_model_file $::rcx_rules]
 if {[info exists ::extract_for_spef] && $::extract_for_spef} { lappend extract_args -pairs }
 extract_parasitics {*}$extract_args
 set ::extracted 1
