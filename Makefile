@@ -6,7 +6,7 @@ BUILD := build/flow
 export FLOW_BUILD := $(BUILD)
 
 RTL := rtl/sed_pkg.sv $(filter-out rtl/sed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SETTINGS := flow/settings.tcl flow/regions.tcl constraints/flow.sdc
+SETTINGS := flow/settings.tcl flow/corner_rules.py flow/regions.tcl constraints/flow.sdc
 HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Run a stage only when the content of its inputs has changed
@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place cts grt droute eco final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
+.PHONY: flow synth floorplan scan pdn place cts grt droute eco test_hold final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
 
 # Synthesis through the detailed route and the repair on it at full size, with the floorplan, log and
 # route checks
@@ -59,8 +59,11 @@ droute: grt
 eco: droute
 	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/eco.odb,$(LAYOUT) flow/eco.tcl)
 
-final: eco
-	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
+test_hold: eco
+	$(call stage,test_hold,$(BUILD)/eco.odb flow/test_hold.tcl flow/hooks.tcl $(HOOK_FILES) constraints/capture.sdc $(SETTINGS),$(BUILD)/test_hold.odb,$(LAYOUT) flow/test_hold.tcl)
+
+final: test_hold
+	$(call stage,final,$(BUILD)/test_hold.odb flow/final.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
 
 PYTHON_EXE ?= python3
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -88,13 +91,15 @@ check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
 check-logs: final
-	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt droute eco final
+	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt droute eco test_hold final
 
 check-route: grt
 	python3 scripts/route_check.py $(BUILD)/grt_congestion_repair.rpt $(BUILD)/grt.log signoff/pending
 
-check-droute: eco
+check-droute: final
 	python3 scripts/droute_check.py $(BUILD)/eco_drc.rpt $(BUILD)/eco.log signoff/pending
+	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/test_hold.log signoff/pending
+	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/final.log signoff/pending
 
 # Gate-level checks, on the latest layout netlist
 NETLIST ?= $(or $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/route.v),$(wildcard $(BUILD)/place.v),$(BUILD)/final.v)

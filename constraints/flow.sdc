@@ -70,8 +70,10 @@ set_input_delay {*}$core_edge -max 0.0 $scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs
 
 # Scan outputs
-# The chain ends are timed against the core clock with no output delay for the same reason.
-set_output_delay {*}$core_edge -max 0.0 [get_ports {scan_out[*]}]
+# Each chain end also carries the functional value of its last flop, which the functional and BIST
+# constraints give 3.9 ns outside the block, the tightest budget of any mode. The flow uses it, so that
+# repair sees a last flop that stands far from its output pin.
+set_output_delay {*}$core_edge -max 3.9 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # Register port crossings

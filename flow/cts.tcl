@@ -171,6 +171,35 @@ estimate_parasitics -placement
 repair_clock_nets
 run_hook clock_layers
 
+# Strengthen weak tree buffers on long wires
+# The tree builder sizes a buffer by the sinks it drives, so a buffer that feeds two clock gates far
+# away can be a sg13g2_buf_2 on 190 fF. Its edge read 0.27 ns here and 0.61 ns on the routed wires
+# as sign-off reads them, and it made one lane's registers 0.6 ns late (core insertion 3.15 ns, skew
+# 0.95 ns). Every tree buffer whose output edge is slower than clock_buffer_max_slew takes the next
+# larger size of the clock buffer list, until none is or it has the largest.
+set resized 0
+for {set pass 0} {$pass < [llength $clock_buffers]} {incr pass} {
+    set slow_buffers {}
+    foreach cell [get_cells clkbuf_*] {
+        set size [lsearch -exact $clock_buffers [get_property $cell ref_name]]
+        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $pin slew_max] > $clock_buffer_max_slew} {
+            lappend slow_buffers [list [get_full_name $cell] [lindex $clock_buffers [expr {$size + 1}]]]
+        }
+    }
+    if {![llength $slow_buffers]} break
+    foreach entry $slow_buffers {
+        lassign $entry name master
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        puts "Clock buffer $name to $master"
+        incr resized
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Clock buffers strengthened: $resized"
+
 # Balance the register port tree against group 0
 # In the test modes test_clk0 drives the register port's tree and group 0's tree from muxes side by
 # side, and the register port's tree is the shorter. Buffers go in after its mux, one at a time, until

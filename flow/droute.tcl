@@ -35,17 +35,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Unrouted nets: $unrouted"
 
-# Time the extracted route at both corners
+# Time the extracted route, setup on the slow corner's wires and hold on the fast corner's
 # The hook may extract in its own way (a route with violations left has shorts); without it the
 # common extraction runs.
+extraction_corner slow
 set ::extracted 0
 run_hook extract
-if {!$::extracted} { extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules }
-puts "Timing on extracted routes"
+if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
+puts "Timing on extracted routes, slow corner's wires"
 report_worst_slack -max
-report_worst_slack -min
 report_tns
-report_tns -min
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build_dir/droute_worst.rpt
+extraction_corner fast
+set ::extracted 0
+run_hook extract
+if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
+puts "Timing on extracted routes, fast corner's wires"
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/droute_hold.rpt
 puts "Detailed route written to $build_dir/route.odb"

@@ -21,6 +21,9 @@ set block [ord::get_db_block]
 # Repair cells need the free sites; the rows are filled again at the end.
 remove_fillers
 
+# Read the routes as sign-off reads them at the slow corner
+extraction_corner slow
+
 # Repair setup, hold and the electrical limits on extracted wires
 # The hook extracts, repairs, routes the changed nets and extracts again, and ends by mending the
 # router's markers. Without it the stage cannot repair.
@@ -55,16 +58,21 @@ foreach net [$block getNets] {
 }
 puts "Unrouted nets: $unrouted"
 
-# Time the repaired route
+# Time the repaired route, setup and limits on the slow corner's wires and hold on the fast corner's
 set ::extracted 0
 run_hook extract
-if {!$::extracted} { extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules }
-puts "Timing on extracted routes after repair"
+if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
+puts "Timing on extracted routes after repair, slow corner's wires"
 report_worst_slack -max
-report_worst_slack -min
 report_tns
-report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build_dir/eco_worst.rpt
+extraction_corner fast
+set ::extracted 0
+run_hook extract
+if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
+puts "Timing on extracted routes after repair, fast corner's wires"
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/eco_hold.rpt
 puts "Repaired route written to $build_dir/eco.odb"

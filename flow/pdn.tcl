@@ -75,7 +75,8 @@ proc top_straps {net_name} {
 # Metal5 straps
 # VDD and VSS straps run one row apart between the macros' keep-outs and meet each TopMetal1 strap of
 # their net through the same via as the SRAM grid's Metal5 straps. A piece that no TopMetal1 strap of
-# its net crosses is left out.
+# its net crosses is left out. Each strap runs along the middle of a row: on a rail, its via to
+# TopMetal1 would overlap the cuts of the rail's own via stack (TopVia1 cut shorts with 20 um straps).
 set tech [[ord::get_db] getTech]
 set metal5 [$tech findLayer Metal5]
 set strap_via ""
@@ -93,12 +94,24 @@ foreach inst [$block getInsts] {
     set halo [expr {round($macro_halo * $dbu)}]
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+# The grid builder runs an SRAM grid's Metal5 straps past the macro's halo to the edge of a TopMetal1
+# strap that reaches over the halo. Those straps, with a spacing of 1 um, are kept out too.
+set m5_space [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+            lappend keepouts [list [expr {[$box xMin] - $m5_space}] [expr {[$box yMin] - $m5_space}] \
+                [expr {[$box xMax] + $m5_space}] [expr {[$box yMax] + $m5_space}]]
+        }
+    }
+}
 set half_width [expr {round($strap_m5_width * $dbu / 2)}]
 set m5_pieces 0
 foreach net_name {VDD VSS} shift {0 1} {
     set net [$block findNet $net_name]
     set crossings [lmap strap [top_straps $net_name] { expr {([lindex $strap 0] + [lindex $strap 1]) / 2} }]
-    set y [expr {[$core yMin] + round((7 + $shift) * $row_height * $dbu)}]
+    set y [expr {[$core yMin] + round((7.5 + $shift) * $row_height * $dbu)}]
     while {$y + $half_width < [$core yMax]} {
         set pieces [list [list [$core xMin] [$core xMax]]]
         foreach box $keepouts {
@@ -126,6 +139,79 @@ foreach net_name {VDD VSS} shift {0 1} {
     }
 }
 puts "Metal5 straps: $m5_pieces pieces"
+
+# Overlapping vias to TopMetal1
+# Where an SRAM grid's Metal5 strap runs along a rail under a TopMetal1 strap, the grid builder puts the
+# strap's via and the rail's via stack on the same spot, and their TopVia1 cuts overlap. The smaller
+# via of each overlapping pair is taken out: the rail's stack still meets the strap on Metal5.
+set removed_vias 0
+foreach net_name {VDD VSS} {
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} continue
+            lappend vias [list [expr {double([$box getDX]) * [$box getDY]}] $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set kept {}
+    foreach entry [lsort -real -decreasing -index 0 $vias] {
+        lassign $entry area box x0 y0 x1 y1
+        set overlaps 0
+        foreach other $kept {
+            lassign $other kx0 ky0 kx1 ky1
+            if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} { set overlaps 1; break }
+        }
+        if {$overlaps} {
+            odb::dbSBox_destroy $box
+            incr removed_vias
+        } else {
+            lappend kept [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+puts "Overlapping vias to TopMetal1 taken out: $removed_vias"
+
+# Notches on Metal5
+# Where an SRAM grid's Metal5 strap passes a rail's via stack closer than the spacing rule allows, the
+# gap between the stack's Metal5 pad and the strap is filled, so that the two shapes of one net join.
+set m5_spacing [expr {round(0.42 * $dbu)}]
+set filled 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set wires {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal5} { lappend wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getTopLayer] getName] ne "Metal5"} continue
+            # The via's box also holds its Metal4 enclosure, so the patch runs from the strap's edge to
+            # the via's centre, over its Metal5 pad.
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            set cy [expr {($y0 + $y1) / 2}]
+            set reach [expr {$m5_spacing + ($y1 - $y0) / 2}]
+            foreach wire $wires {
+                lassign $wire wx0 wy0 wx1 wy1
+                if {$x0 < $wx0 || $x1 > $wx1} continue
+                if {$wy0 > $cy && $wy0 - $cy < $reach} {
+                    odb::dbSBox_create $swire $metal5 $x0 $cy $x1 $wy0 STRIPE
+                    incr filled
+                } elseif {$wy1 < $cy && $cy - $wy1 < $reach} {
+                    odb::dbSBox_create $swire $metal5 $x0 $wy1 $x1 $cy STRIPE
+                    incr filled
+                }
+            }
+        }
+    }
+}
+puts "Metal5 notches filled: $filled"
 
 # Supply taps
 # Five straps of each net, spread evenly, carry the taps at both the north and the south edge.

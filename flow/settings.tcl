@@ -83,7 +83,15 @@ set rail_width 0.44
 set rail_via_columns 4
 set strap_m5_width 2.0
 set strap_m5_pitch 60.48
-set strap_tm1_width 6.0
+# The TopMetal1 straps carry the supply from the five taps on each edge, and the other straps take
+# their share through the Metal5 straps and their vias to TopMetal1, so strap width sets most of the
+# static drop; TopMetal1 carries no signal, so width costs no routing, while a shorter pitch puts more
+# via stacks through Metal2 to Metal5. On the routed layout of f7e22ff with the grid rebuilt
+# (functional activity), 6 um straps dropped 1.71% on VDD and 1.90% on VSS, 12 um 1.47% and 0.99%,
+# 20 um 1.33% and 0.87%; a pitch of 60 um at 6 um gave 1.10% and 1.32%; 6 um straps widened to 20 um
+# after the grid was built, with their narrow vias, gave 1.60% and 1.80%. At 20 um a pair covers 54%
+# of TopMetal1 (the kit allows 25 to 70%, and a strap up to 30 um wide needs no slit).
+set strap_tm1_width 20.0
 set strap_tm1_spacing 3.0
 set strap_tm1_pitch 80.0
 set macro_strap_width 2.0
@@ -118,6 +126,8 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_trunk_layers Metal4-Metal5
 set sram_clock_buffer sg13g2_buf_8
+# Slowest output edge of a tree buffer on estimated wires at the slow corner (see the clock tree stage)
+set clock_buffer_max_slew 0.15
 set sram_repeater_spacing 300.0
 
 # Routing
@@ -126,18 +136,62 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-# The router stops after iteration 8 (the ninth), about 100 minutes on eight threads, where its count
-# had come down to about 900 violations; later iterations took over 15 minutes each and went round
-# about 800, in the corners of the state channel's mouth. The violations it leaves stand in the pending
-# list. CI stops at global routing; make signoff runs this stage. The stage runs on its own thread
-# count, so that its result repeats.
+# The router stops after iteration 8 (the ninth) at the latest. Since the state store's block moved out
+# of the state channel, it ends clean in four to six iterations, about five minutes on eight threads.
+# Violations it leaves would stand in the pending list. The stage runs on its own thread count, so
+# that its result repeats.
 set droute_iterations 8
 set droute_thread_count 8
 
 # Repair on the routed database
 # Hold is repaired to a smaller margin than before routing, since extracted wires leave less doubt.
-set eco_rounds 3
+# Three rounds left one layout at -0.21 ns with every round gaining; another closed in five.
+set eco_rounds 8
 set routed_hold_margin 0.05
+
+# Extraction
+# Sign-off extracts the routes with the platform's rules, the technology LEF's via resistances (20 ohm
+# a cut on Via1 to Via4, 4 on TopVia1) and the capacitance scaled for each corner: its parasitics of
+# the slow and the fast corner carry a capacitance unit of 1.12 and 0.88 pF. The platform's wire
+# values, which the estimates before routing use, write 2 milliohm into the database for every via, so
+# each stage that extracts puts the LEF's values back and reads the routes through rules scaled for
+# the corner that it times. Read through the nominal rules with 2 milliohm vias, one routed layout
+# gave +0.03 ns of setup at the slow corner where sign-off gave -0.36 ns; with the LEF's vias and
+# 1.12 times the capacitance the same layout read -0.41 ns.
+set rcx_nominal_rules $platform_dir/IHP_rcx_patterns.rules
+set rcx_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+set rcx_rules $rcx_nominal_rules
+
+# Via resistance of every cut layer as the technology LEF gives it
+proc lef_cut_resistance {} {
+    set handle [open $::tech_lef]
+    set text [read $handle]
+    close $handle
+    set found {}
+    foreach {all name body} [regexp -all -inline -line -- {^LAYER\s+(\S+)\s*\n((?:(?!^END\s).*\n)*?)^END\s+\1} $text] {
+        if {![regexp -line {^\s*TYPE\s+CUT\s*;} $body]} continue
+        if {![regexp -line {^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            error "cut layer $name has no resistance in $::tech_lef"
+        }
+        dict set found $name $ohms
+    }
+    if {[dict size $found] < 5} { error "only [dict size $found] cut layers with a resistance found in $::tech_lef" }
+    return $found
+}
+
+# Set up extraction for one corner: the LEF's via resistances and rules with the corner's capacitance
+proc extraction_corner {corner} {
+    if {![dict exists $::rcx_cap_scale $corner]} { error "no capacitance scale for corner $corner" }
+    set tech [[ord::get_db] getTech]
+    dict for {name ohms} [lef_cut_resistance] { [$tech findLayer $name] setResistance $ohms }
+    # Written under a name of its own and renamed, so that checks that run side by side never read a
+    # file that another one is writing
+    set rules $::build_dir/rcx_$corner.rules
+    exec python3 flow/corner_rules.py $::rcx_nominal_rules $rules.[pid] --res 1.0 --cap [dict get $::rcx_cap_scale $corner]
+    file rename -force $rules.[pid] $rules
+    set ::rcx_rules $rules
+    puts "Extraction for the $corner corner: $rules, LEF via resistances"
+}
 
 # Trial settings
 # A run may name a file of settings that override the ones above, to try a change in its own build

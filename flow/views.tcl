@@ -39,10 +39,11 @@ set_propagated_clock [all_clocks]
 # The hook may extract in its own way (a route with violations left has shorts); without it the
 # common extraction runs. The SPEF needs the couplings listed by pairs of nets.
 source flow/hooks.tcl
+extraction_corner $corner
 set ::extracted 0
 set ::extract_for_spef 1
 run_hook extract
-if {!$::extracted} { extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules }
+if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
 write_spef $view_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

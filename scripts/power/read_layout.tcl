@@ -47,6 +47,7 @@ proc read_layout {corner} {
     foreach lef $::macro_lefs { read_lef $lef }
     foreach lib [corner_libs $corner] { read_liberty $lib }
     read_db $database
+    set ::layout_corner $corner
     puts "Read $database at the $corner corner"
     return $database
 }
@@ -64,11 +65,13 @@ proc is_routed {} {
 }
 
 # Give the nets their parasitics
-# Routed layouts are extracted with the platform's rules and passed to the timer as SPEF, earlier
-# ones are estimated from placement.
+# Routed layouts are extracted with the platform's rules, scaled for the corner that read_layout
+# loaded as sign-off scales them, and with the LEF's via resistances (extraction_corner in the flow
+# settings), and passed to the timer as SPEF; earlier ones are estimated from placement.
 proc load_parasitics {} {
     source $::platform_dir/setRC.tcl
     if {[is_routed]} {
+        extraction_corner $::layout_corner
         set out_dir [expr {[info exists ::env(PWR_OUT)] ? $::env(PWR_OUT) : "build/pwr"}]
         set spef $out_dir/extracted_[pid].spef
         # The flow's extraction hook may extract in its own way (a route with violations left has
@@ -77,7 +80,7 @@ proc load_parasitics {} {
         set ::extracted 0
         set ::extract_for_spef 1
         run_hook extract
-        if {!$::extracted} { extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules }
+        if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
         write_spef $spef
         read_spef $spef
         file delete $spef
