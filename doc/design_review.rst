@@ -109,7 +109,8 @@ First review
    * - DR-11
      - The lane-pair region beside the error queue runs near 100% density.
      - critical
-     - Regions are sized by area (about 660 um tall for lanes 0 and 1). The
+     - Regions are sized by area: two of equal area in the lane zone, which
+       the input zone and read gap, packed at 69.5%, leave 888 um wide. The
        floorplan check fails a region above 70% at the first placement.
      - Floorplan check, density per region
    * - DR-12

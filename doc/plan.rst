@@ -182,6 +182,22 @@ gate. Trunk nets, which drive no register, and these branches are held to
 Metal4 and Metal5. At the slow corner the lead measures 0.79 to 1.02 ns, a
 little short of the 1.2 ns aimed at, and hold repair adds only 59 cells.
 
+The tree builder sizes a buffer by the sinks it drives, so a buffer that
+feeds two unit clock gates far away can be a small one on a long wire. Once
+the tree stands, every tree buffer whose output edge is slower than 0.15 ns
+on estimated wires at the slow corner takes the next larger size. One
+``sg13g2_buf_2`` on 190 fF, whose edge read 0.27 ns on estimates and 0.61 ns
+on the routed wires, had made a lane's registers 0.6 ns late (core insertion
+3.15 ns and skew 0.95 ns at the slow corner); sized up to ``sg13g2_buf_8`` it
+left 2.80 ns and 0.61 ns.
+
+In scan capture every register runs on ``test_clk``, and the port budgets
+count from that clock's mean arrival over all registers. The register port's
+tree has no unit clock gate and no group test clock mux in its path, so its
+registers switch about 0.16 ns before that mean at the fast corner, and its
+outputs can miss hold there. The flow repairs hold under the capture
+constraints on the routed database (stage ``test_hold``).
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -257,7 +273,7 @@ Zones from west to east:
      - Width (um)
      - Contents
    * - Input
-     - 85
+     - 76
      - Stream pins at mid-height and the input logic that the FIFO column
        has no room for
    * - FIFO column
@@ -267,8 +283,8 @@ Zones from west to east:
        channel. The rows that the macros leave free hold the scanner, the
        dispatcher, the registers and the BIST controller.
    * - Lanes
-     - 879
-     - Two lane-pair regions in equal bands, a 30 um read gap on the west
+     - 888
+     - Two lane-pair regions of equal area, a 26 um read gap on the west
        side, a 33 um strip for the crossbar on the east side, and beside it
        a 197 x 302 um block for the state store at the state channel's mouth
    * - Bank column
@@ -281,9 +297,14 @@ The FIFO column holds 5 x 223 um of macros in its 1833 um, and the bank
 column 4 x 193 + 68 = 839 um, so both fit with room to spare, and the
 floorplan script stops when a stack does not fit. The lane zone is narrower
 than a two-port macro, so the error queue stands at the south end of the
-FIFO column. Each lane-pair region is a band of the lane zone, half the core
-high, less the state store's block (0.71 mm2 each for 0.49 mm2 of lane
-cells, 69%). Lane cells are kept
+FIFO column. Each lane-pair region is a band of the lane zone, the two of
+equal area once the state store's block is taken out (0.72 mm2 each for
+0.49 mm2 of lane cells, 68 to 69% at placement). The input zone and the read
+gap are sized at the regions' 69.5% rather than the zone density of 62%,
+which gave the lanes 9 um more of width: with the bands split by height and
+those zones at 62%, the lower pair ran at 70.0% on one placement and the
+upper at 70.2% on the next, since repair at placement moved the lanes' cell
+area by 1% from run to run. Lane cells are kept
 out of the FIFO column, because from there they reached the rest of their
 lane only through the rows between the macros, and those rows overflowed.
 No region may exceed 70% density at the first placement.
@@ -328,16 +349,54 @@ sign-off. Metal5 straps cross every macro to reach its Metal4 ``VDD!``,
 
 The rails rise to TopMetal1 only, at each strap crossing, through via stacks
 four cuts wide, so Metal2 and Metal4 lose under 2 um of tracks at each
-crossing. The core's Metal5 straps run between the macros and meet TopMetal1
-only. A rail is never joined to a Metal5 strap laid along it, because that
-joint is one via array as long as the strap, and its Metal2 to Metal4 metal
-closes every vertical routing track (the global route congestion record in
-runs/ shows the effect). TopMetal1 pairs stand 80 um apart, 6 um wide with
-3 um between VDD and VSS, which keeps every rail within 40 um of a way up.
-Pairs 40 um apart cut the functional drop from 1.70% to 1.07%, but their
-via stacks doubled the vertical tracks lost under the straps, and global
-route overflow rose from 1,924 to 5,744 gcell edges, so the pitch stays at
-80 um until the routing is clear.
+crossing. The core's Metal5 straps run between the macros, along the middle
+of a row, and meet TopMetal1 only. A rail is never joined to a Metal5 strap
+laid along it, because that joint is one via array as long as the strap, and
+its Metal2 to Metal4 metal closes every vertical routing track (the global
+route congestion record in runs/ shows the effect); a strap laid on a rail
+would also put its via to TopMetal1 on the rail's own stack. Metal5 straps
+keep 1 um from the SRAM grids' straps, which the grid builder draws out past
+a macro's halo to the edge of a TopMetal1 strap that reaches over the halo.
+Where two vias to TopMetal1 still overlap, the smaller is taken out, and where
+an SRAM grid strap passes a rail's stack closer than the Metal5 spacing, the
+gap is filled.
+
+TopMetal1 pairs stand 80 um apart, 20 um wide with 3 um between VDD and VSS,
+which keeps every rail within 40 um of a way up. Only five straps of a net
+carry taps; the others take their current through the Metal5 straps and
+their vias to TopMetal1, so the strap width, which sets both the strap's
+resistance and the cuts at each crossing, decides most of the drop, and it
+costs no routing, since TopMetal1 carries no signal. A pair then covers 54%
+of TopMetal1 (the kit allows 25 to 70%, and a strap up to 30 um wide needs no
+slit). The grid was rebuilt on one routed layout (commit ``f7e22ff``) to
+choose, with the functional workload's activity and the extraction of that
+time (nominal rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal1 straps
+     - VDD drop
+     - VSS drop
+   * - 6 um, 80 um pitch
+     - 1.71%
+     - 1.90%
+   * - 12 um, 80 um pitch
+     - 1.47%
+     - 0.99%
+   * - 20 um, 80 um pitch
+     - 1.33%
+     - 0.87%
+   * - 6 um, 60 um pitch
+     - 1.10%
+     - 1.32%
+   * - 6 um widened to 20 um after the grid is built, vias of 6 um
+     - 1.60%
+     - 1.80%
+
+A shorter pitch also works, but each extra strap puts a via stack through
+Metal2 to Metal5 at every rail (pairs 40 um apart had raised global route
+overflow from 1,924 to 5,744 gcell edges on an earlier layout).
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +418,7 @@ route overflow rose from 1,924 to 5,744 gcell edges, so the pitch stays at
      - 20.0
      - macro pins on Metal4, TopMetal1
    * - TopMetal1
-     - 6.0
+     - 20.0
      - 80.0 (VDD and VSS 3.0 apart)
      - Metal1, Metal5, supply taps
 
@@ -379,10 +438,18 @@ Metal2 and Metal4 are closed between the bank column and the east die edge,
 so that no vertical wire tries to pass the bank macros there.
 
 Timing is repaired in this order: setup at placement, setup and hold after
-the clock tree at both corners, hold only on global routes, and setup and
-hold on extracted wires after detailed routing. Setup repair on global
-routes rebuilt the reset tree along detours and lost 4 ns, so it is left to
-the repair on extracted wires.
+the clock tree at both corners, setup and hold on global routes (the reset
+tree and the SRAM read nets kept from it, since it had rebuilt the reset
+along detours), setup and hold on extracted wires after detailed routing,
+and hold under the scan capture constraints on extracted wires.
+
+Extracted wires are read as sign-off reads each corner: the technology LEF's
+via resistance (20 ohm a cut on Via1 to Via4), and the platform's extraction
+rules with the capacitance scaled to 1.12 times nominal at the slow corner
+and 0.88 times at the fast one. Setup and the electrical limits are repaired
+on the slow corner's wires and hold on the fast corner's. With nominal rules
+and the platform's 2 milliohm vias, the flow had read +0.03 ns on a layout
+where sign-off read -0.36 ns.
 
 Idle power
 ----------

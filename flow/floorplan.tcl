@@ -213,8 +213,10 @@ set input_area [expr {[units_area {^u_(scanner|dispatcher|reg_port|csr|mbist_ctr
 set queue_rows [expr {[row_ceil $queue_height] + ceil([units_area {^u_error_queue$}] / ($queue_width * $zone_density) / $row_height) * $row_height + $macro_halo}]
 set column_free [expr {$fifo_width * ($core_height - $queue_rows - $lanes * [row_ceil $fifo_height] - $fifo_pairs * ($fifo_channel + 2 * $macro_halo))}]
 set input_rest [expr {max(0.0, $input_area - $column_free * $zone_density)}]
-set input_zone_width [expr {max($input_zone_min, ceil($input_rest / ($core_height * $zone_density) / $site_width) * $site_width)}]
-set read_gap [expr {ceil($fifo_spill / 2 / ($core_height * $zone_density) / $site_width) * $site_width}]
+# The input zone and the read gap are packed like the lane-pair regions, so that the lanes, whose
+# density at placement moved by 1% from run to run with repair, keep 1% under the regions' limit.
+set input_zone_width [expr {max($input_zone_min, ceil($input_rest / ($core_height * $region_density_target) / $site_width) * $site_width)}]
+set read_gap [expr {ceil($fifo_spill / 2 / ($core_height * $region_density_target) / $site_width) * $site_width}]
 set queue_band [expr {ceil([units_area {^u_error_queue$}] / ($queue_width * $zone_density) / $row_height) * $row_height}]
 set lane_zone_width [expr {$core_width - $input_zone_width - $fifo_width - $bank_width}]
 
@@ -330,6 +332,25 @@ for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
     set previous_top [expr {$upper_y + $fifo_height + 2 * $macro_halo}]
 }
 
+# Lane-pair boundaries
+# The pairs take equal areas of the lane zone: the state store block stands in the lower pair's half,
+# so an equal split by height left that pair 0.6% of area short (70.0% against 69.5% at placement).
+proc lane_area {from to} {
+    set area [expr {$::region_width * ($to - $from)}]
+    set overlap [expr {max(0.0, min($to, $::front_y1) - max($from, $::front_y0))}]
+    expr {$area - ($::region_x1 - $::front_x0) * $overlap}
+}
+set lane_tops {}
+set lane_bottom $y0
+for {set pair 1} {$pair < $fifo_pairs} {incr pair} {
+    set share [expr {[lane_area $y0 [expr {$y0 + $core_height}]] * $pair / $fifo_pairs}]
+    set top [snap_row [expr {$y0 + $core_height * $pair / $fifo_pairs}]]
+    while {[lane_area $y0 $top] < $share} { set top [expr {$top + $row_height}] }
+    while {[lane_area $y0 [expr {$top - $row_height}]] >= $share} { set top [expr {$top - $row_height}] }
+    lappend lane_tops $top
+}
+lappend lane_tops [expr {$y0 + $core_height}]
+
 proc lane_pair_insts {pair} {
     set pattern [format {^g_lane\[(%d|%d)\]\.u_lane\.} [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     lmap inst [$::block getInsts] { expr {[regexp $pattern [plain_name $inst]] ? $inst : [continue]} }
@@ -338,7 +359,7 @@ proc um {value} { expr {round($value * $::dbu)} }
 set bottom $y0
 set region_boxes {}
 for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
-    set top [lindex $region_tops $pair]
+    set top [lindex $lane_tops $pair]
     set region [odb::dbRegion_create $block lane_pair_$pair]
     $region setRegionType EXCLUSIVE
     set boxes [list [list $region_x0 $bottom $front_x0 $top]]
