@@ -98,7 +98,7 @@ check-route: grt
 
 check-droute: final
 	python3 scripts/droute_check.py $(BUILD)/eco_drc.rpt $(BUILD)/eco.log signoff/pending
-	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/test_hold.log signoff/pending
+	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/test_hold.log signoff/pending capture_slack
 	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/final.log signoff/pending
 
 # Gate-level checks, on the latest layout netlist

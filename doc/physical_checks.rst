@@ -228,6 +228,67 @@ The routed wires add about 0.4 ns of insertion delay to the core domain
 against the clock tree database. The skew of shift group 0 comes from the
 register port's 86 registers, which take test_clk0 through the reg_clk tree.
 
+On the routed layout of run l4-route-16 (commit ``02dcec8``, the layout that
+sign-off run l4-signoff-3 judged; 20 um TopMetal1 straps, 1,987,022 um2 of
+standard cells), with the routes extracted as sign-off reads each corner (the
+technology LEF's via resistance and the rules' capacitance scaled by 1.12 at
+the slow corner, 1.0 at the typical and 0.88 at the fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - IR drop, functional workload (76.9 mW)
+     - VDD 0.98%, VSS 0.92%
+     - 1.6%
+     - pass
+   * - IR drop, shift (110.8 mW)
+     - VDD 1.61% (5 pins around ``rebuffer14909`` at 1448.6, 465.2 um; the
+       rest of the die under 1.6%), VSS 1.57%
+     - 1.6%
+     - fail, listed as pending
+   * - Hold buffers
+     - 1,037 cells, 12,316 um2 of 1,987,022 um2 (0.62%)
+     - under 2%
+     - pass
+   * - Idle power
+     - 5.65 of 75.62 mW, 7.46% of full load, 12,229 of 12,229 flops paired
+     - 15%
+     - pass
+   * - Core domain, slow, typical and fast
+     - insertion 2.718, 1.764 and 1.221 ns; skew 0.513, 0.349 and 0.257 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - Shift group 0 (``test_clk0``), slow and typical
+     - insertion 4.418 and 2.695 ns, skew 1.232 and 0.774 ns; latest the
+       register port's registers
+     - 3.0 ns, 0.7 ns
+     - fail, listed as pending
+   * - Shift groups 1 to 3, every corner; group 0, fast
+     - insertion at most 2.788 ns, skew at most 0.495 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - SRAM lead, slow
+     - 0.701 to 1.289 ns over the 15 macro clock pins
+     - about 1.0 ns
+     - marked
+
+In shift, ``test_clk0`` reaches its input buffer 0.96 ns after the pin at the
+slow corner, and a repair buffer stands on its net ahead of the register
+port's clock mux, whose output switches at 3.02 ns; the register port's
+registers, behind its tree and the balancing buffer, then take the edge at up
+to 4.64 ns. On the layout before (l4-route-15, the same flow with narrower
+lanes) the same group gave 2.517 ns and 0.296 ns, and the IR drop in shift
+1.28% (VDD) and 1.36% (VSS), and every check passed there.
+
+The same checks on l4-route-13, whose tree still had one small buffer on a
+long wire above lane 1's gate, failed at the slow corner with core insertion
+3.148 ns and skew 0.951 ns; the clock tree stage now sizes such buffers up
+(the plan's clocking section).
+
 Checks seen to fail
 -------------------
 
@@ -261,12 +322,13 @@ Checks seen to fail
 Limits of these checks
 ----------------------
 
-- Power and drop are computed at the typical corner only, and the clock tree
-  with one set of wire values at every corner, where sign-off uses maximum
-  wire values at the slow corner and minimum ones at the fast corner.
+- Power and drop are computed at the typical corner only. Routed layouts
+  are extracted for each corner as sign-off scales it; the figures above
+  the l4-route-15 block were made with the nominal rules and the platform's
+  via values at every corner.
 - Logic that the bench activity does not name gets its activity by
   probability from the paired flops, so glitches are not counted.
 - The shift activity is a model (half of the shift cycles at every flop), not
   a trace of shift patterns.
 - Figures on databases before routing rest on wires estimated from
-  placement. The extraction path for routed databases has not yet been run.
+  placement.

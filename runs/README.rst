@@ -427,6 +427,73 @@ over capacity in the route check. The
      - 0 router violations
      - 1.97
      - `Route closure <route_closure.rst>`_
+   * - l4-route-9
+     - flow of f7e22ff with routes read as sign-off reads each corner, scan
+       output budget in the layout constraints
+     - repair on the routed database; sign-off slack and electrical checks
+     - +0.01 (slow wires); +0.088 (sign-off, every mode)
+     - 0
+     - +0.05 (fast wires); -0.028 (sign-off, capture output hold)
+     - not read
+     - 0 router violations
+     - not read
+     - `Route closure <route_closure.rst>`_
+   * - l4-route-10 to l4-route-12
+     - 20 um TopMetal1 straps by the grid builder, test_hold stage; Metal5
+       straps moved off the rails, then kept clear of the SRAM grid
+     - repair on the routed database
+     - -0.21, -0.67, -0.28 (slow wires)
+     - not read
+     - +0.05 to +0.06
+     - not read
+     - 9,568 report lines of TopVia1 cut shorts, then 86 and 86 markers at
+       one strap beside the banks
+     - not read
+     - `Route closure <route_closure.rst>`_
+   * - l4-route-13
+     - overlapping vias to TopMetal1 taken out
+     - repair on the routed database; sign-off slack and electrical
+       checks; physical checks
+     - -0.13 (slow wires); -0.025 (sign-off, 5 endpoints)
+     - -6.4
+     - +0.06; +0.064 (sign-off)
+     - not read
+     - 5 Metal5 spacing markers
+     - not read
+     - `Route closure <route_closure.rst>`_
+   * - l4-route-14
+     - tree buffers sized up, first Metal5 notch fill
+     - repair on the routed database
+     - -0.17 (slow wires)
+     - -21.4
+     - +0.05
+     - not read
+     - 10 Metal5 spacing markers
+     - not read
+     - `Route closure <route_closure.rst>`_
+   * - l4-route-15
+     - notches filled to the pad's centre (commit fad0ec3 and 69eb4e9)
+     - repair on the routed database; sign-off slack, electrical and
+       clocks checks; physical checks
+     - +0.01 (slow wires); met (sign-off, every mode and corner)
+     - 0
+     - +0.07 (fast wires)
+     - 18,788 edges over the adjusted capacity, none short of free tracks
+     - 0
+     - 1.97
+     - `Route closure <route_closure.rst>`_; floorplan check failed (lane
+       pair 0 at 70.0%)
+   * - l4-route-16
+     - lane-pair regions of equal area, input zone and read gap at 69.5%
+       (commit 02dcec8)
+     - GDS, views
+     - -0.05 (slow wires)
+     - -0.16
+     - +0.06 (fast wires)
+     - 19,478 edges over the adjusted capacity, none short of free tracks
+     - 0
+     - 1.99
+     - `Route closure <route_closure.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

@@ -26,10 +26,13 @@ def last_figure(text, pattern, what):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: droute_check.py DRC_REPORT STAGE_LOG PENDING")
+    # The slack of each stage log is held to a pending row of its own: the functional repair's to
+    # routed_slack, the scan capture repair's to the key given after the pending file.
+    if len(sys.argv) not in (4, 5):
+        print("usage: droute_check.py DRC_REPORT STAGE_LOG PENDING [SLACK_KEY]")
         return 2
-    report, log, pending = sys.argv[1:]
+    report, log, pending = sys.argv[1:4]
+    slack_key = sys.argv[4] if len(sys.argv) == 5 else SLACK_KEY
     failures = 0
     try:
         rows = [line.split()[0] for line in open(pending) if line.strip() and not line.startswith("#")]
@@ -65,13 +68,13 @@ def main():
 
     # Judge the slack on extracted wires
     print("  worst setup slack %.3f ns, worst hold slack %.3f ns" % (setup, hold))
-    listed = SLACK_KEY in rows
+    listed = slack_key in rows
     missed = setup < 0 or hold < 0
     if missed and not listed:
-        print("  FAIL negative slack that %s does not list under %s" % (pending, SLACK_KEY))
+        print("  FAIL negative slack that %s does not list under %s" % (pending, slack_key))
         failures += 1
     if not missed and listed:
-        print("  FAIL %s lists %s, but the slack is met" % (pending, SLACK_KEY))
+        print("  FAIL %s lists %s, but the slack is met" % (pending, slack_key))
         failures += 1
 
     if failures:
