@@ -276,7 +276,7 @@ cell(s) are put back as they were").
      - +0.07
      - -0.64
      - -0.05
-     - SIGNOFF_SETUP
+     - +0.023 (functional, slow), met in every mode; capture hold -0.012 at the slow corner (l4-signoff-3)
 
 Trials that were not kept, each in a build folder of its own:
 
