@@ -69,6 +69,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Each stream may peak at 80 Mb/s, and four streams a lane: 16 streams at LANES = 4
 [[goal]]
 figure = "bench_es_mbps"
-min = 2560
+min = 1280
+
+# Outline fixed at RTL freeze: 2445.12 x 1848.42 um, 62% utilization at first placement
+[[goal]]
+figure = "die_area_um2"
+max = 4519700
