@@ -83,6 +83,58 @@ detailed_placement
 dict for {name inst} $clock_muxes { $inst setPlacementStatus FIRM }
 puts "Clock muxes placed at the clock pins: [dict size $clock_muxes]"
 
+# Drive each test clock from one port buffer
+# The test clocks are plain inputs in the layout constraints, so placement gives them a sg13g2_buf_1
+# port buffer and repair may buffer them further. One layout had test_clk0 reach the register port's
+# mux through a repair buffer 500 um away, 2.4 ns late. Every buffer between a test clock pin and its
+# muxes is taken out, one port buffer beside the pin drives the muxes, sized by their number, and the
+# nets and buffer are kept from every later repair.
+set test_clock_ports {test_clk0 test_clk1 test_clk2 test_clk3}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach name $test_clock_ports {
+    set port_net [[$block findBTerm $name] getNet]
+    set loads [port_loads $name]
+
+    # Take out the buffers on the way
+    set old_buffers {}
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} { error "$name passes an inverter ([$inst getName]) on its way to the clock muxes" }
+            if {[string match $buffer_cells $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+                lappend old_buffers $inst
+            }
+        }
+    }
+    foreach iterm $loads { $iterm disconnect }
+    foreach inst $old_buffers {
+        set output_net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} { odb::dbNet_destroy $output_net }
+    }
+
+    # Place the new port buffer beside the pin
+    set master [expr {[llength $loads] > 2 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_port_buffer]
+    set branch [odb::dbNet_create $block ${name}_port]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $loads { $iterm connect $branch }
+    set pin_x [[[$block findBTerm $name] getBBox] xMin]
+    $buffer setLocation [expr {$pin_x / $site_width * $site_width}] [expr {[[$bottom_row getBBox] yMin] + 2 * $row_height}]
+    $buffer setPlacementStatus PLACED
+    foreach net [list $port_net $branch] { $net setDoNotTouch 1 }
+    $buffer setDoNotTouch 1
+    puts "Test clock $name: [llength $old_buffers] buffers taken out, $master drives [llength $loads] loads"
+}
+global_connect
+detailed_placement
+
 # Take the SRAM clock pins off the register tree
 # The macros are clocked ahead of their registers (see the plan's clocking section), so each macro's
 # clock pin is hung on an upper level of the finished tree instead of being balanced with the flops.

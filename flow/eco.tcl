@@ -21,15 +21,19 @@ set block [ord::get_db_block]
 # Repair cells need the free sites; the rows are filled again at the end.
 remove_fillers
 
-# Read the routes as sign-off reads them at the slow corner
-extraction_corner slow
-
 # Repair setup, hold and the electrical limits on extracted wires
 # The hook extracts, repairs, routes the changed nets and extracts again, and ends by mending the
-# router's markers. Without it the stage cannot repair.
-set ::eco_done 0
-run_hook eco
-if {!$::eco_done} { error "the repair on the routed database needs the eco hook" }
+# router's markers. Without it the stage cannot repair. One extraction serves both corners of the
+# timer, so the repair runs on each corner's wires in turn, as sign-off reads them: the slow corner's
+# for setup and hold, the fast corner's for hold, and the slow corner's again to take back any setup
+# that the fast pass spent.
+foreach corner {slow fast slow} {
+    extraction_corner $corner
+    set ::eco_done 0
+    run_hook eco
+    if {!$::eco_done} { error "the repair on the routed database needs the eco hook" }
+    puts "Repair on the $corner corner's wires done"
+}
 
 # Repair antennas on the detailed routes
 # Wires that the router moved or added after global routing can break the antenna ratio again.
@@ -67,6 +71,8 @@ report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build_dir/eco_worst.rpt
+set hold_slow [sta::worst_slack -min]
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/eco_hold_slow.rpt
 extraction_corner fast
 set ::extracted 0
 run_hook extract
@@ -74,5 +80,10 @@ if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
 puts "Timing on extracted routes after repair, fast corner's wires"
 report_worst_slack -min
 report_tns -min
+set hold_fast [sta::worst_slack -min]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/eco_hold.rpt
+
+# Hold on both corners' wires, the lower of the two read last by the route check
+puts [format "Hold on the slow corner's wires %.3f ns, on the fast corner's %.3f ns" $hold_slow $hold_fast]
+puts [format "worst slack min %.3f" [expr {min($hold_slow, $hold_fast)}]]
 puts "Repaired route written to $build_dir/eco.odb"

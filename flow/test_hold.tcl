@@ -1,10 +1,9 @@
 # Hold repair in scan capture on the routed database
 # In capture every register runs on test_clk, and the port budgets count from that clock's mean arrival
-# over all registers. The register port's tree has no unit clock gate and no test clock mux of a group
-# in its path, so its registers switch earlier than that mean, and their outputs and a few short
-# paths between groups can miss hold at the fast corner. The layout constraints time the functional
-# clocks and cannot show it, so this stage reads the capture constraints and repairs hold on the fast
-# corner's wires. Setup in capture has a 20 ns period and is left to the repair's own check.
+# over all registers. The register port's registers and a few short paths between groups, whose trees
+# were balanced only on estimates, can miss hold at either corner. The layout constraints time the functional
+# clocks and cannot show it, so this stage reads the capture constraints and repairs hold at both
+# corners. Setup in capture has a 20 ns period and is left to the repair's own check.
 source flow/settings.tcl
 set_thread_count $droute_thread_count
 
@@ -24,13 +23,19 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 remove_fillers
-extraction_corner fast
 
-# Repair hold in capture, routing the changed nets and mending the router's markers
+# Repair hold in capture on each corner's wires, routing the changed nets and mending the router's markers
+# One extraction serves both corners of the timer, so the repair runs once on the slow corner's wires
+# and once on the fast corner's. On the fast corner's wires alone, one layout met hold here and missed
+# it by 0.012 ns at the slow corner in sign-off.
 set ::drc_report $build_dir/test_hold_drc.rpt
-set ::eco_done 0
-run_hook eco
-if {!$::eco_done} { error "the hold repair in capture needs the eco hook" }
+foreach corner {slow fast} {
+    extraction_corner $corner
+    set ::eco_done 0
+    run_hook eco
+    if {!$::eco_done} { error "the hold repair in capture needs the eco hook" }
+    puts "Capture repair on the $corner corner's wires done"
+}
 
 # Repair antennas on the changed routes and finish the route
 check_antennas -report_file $build_dir/test_hold_antenna_before.rpt
@@ -63,6 +68,7 @@ if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
 puts "Capture timing after repair, slow corner's wires"
 report_worst_slack -max
 report_tns
+set hold_slow [sta::worst_slack -min]
 extraction_corner fast
 set ::extracted 0
 run_hook extract
@@ -70,5 +76,10 @@ if {!$::extracted} { extract_parasitics -ext_model_file $::rcx_rules }
 puts "Capture timing after repair, fast corner's wires"
 report_worst_slack -min
 report_tns -min
+set hold_fast [sta::worst_slack -min]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $build_dir/test_hold_hold.rpt
+
+# Hold on both corners' wires, the lower of the two read last by the route check
+puts [format "Hold on the slow corner's wires %.3f ns, on the fast corner's %.3f ns" $hold_slow $hold_fast]
+puts [format "worst slack min %.3f" [expr {min($hold_slow, $hold_fast)}]]
 puts "Repaired route written to $build_dir/test_hold.odb"

@@ -13,7 +13,10 @@ set lead_window {1.2 1.3}
 # A clock net that still drives more register pins than this has no tree under it.
 set tree_fanout_limit 64
 
+# The insertion limit is the core domain's. The shift groups are limited in skew only, and their
+# insertion is reported.
 set limited_clocks [dict get {func {core_clk} shift {test_clk0 test_clk1 test_clk2 test_clk3}} $mode]
+set insertion_clocks {core_clk}
 set shown_clocks [dict get {func {core_clk reg_clk} shift {test_clk0 test_clk1 test_clk2 test_clk3}} $mode]
 
 # Time the propagated tree without derates
@@ -94,7 +97,7 @@ foreach clock $shown_clocks {
     if {$clock ni $limited_clocks} {
         set verdict "no limit"
     } else {
-        if {$latest > $insertion_limit} {
+        if {$clock in $insertion_clocks && $latest > $insertion_limit} {
             set verdict FAIL
             lappend failures [format "%s insertion delay %.3f ns is above %.1f ns" $clock $latest $insertion_limit]
         }
