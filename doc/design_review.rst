@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
-their ``+test`` value. Status says whether that test or run exists and
-passes at the commit named in the README.
+their ``+test`` value.
 
 First review
 ------------
@@ -60,7 +59,8 @@ First review
      - major
      - The interface document states that ``in_tready`` falls while the write
        port is busy and that at least 4 bytes a cycle are accepted.
-     - ``workload`` (``FIGURE es_mbps``, target 2,560)
+     - ``workload`` (``FIGURE es_mbps``, locked goal 2,560, written for 32
+       streams; see L-1)
    * - DR-6
      - After reset, a stream loads a state word or map never written since
        reset.
@@ -117,8 +117,9 @@ First review
      - The macro stacks fit only LANES = 8 and a cell area of at least about
        1.75 mm2.
      - major
-     - The floorplan is drawn for LANES = 8. The floorplan script derives the
-       core from the measured area and fails when a stack does not fit.
+     - The floorplan was drawn for LANES = 8. The floorplan script derives the
+       core from the measured area and fails when a stack does not fit. With
+       ``LANES`` = 4 the floorplan was redrawn (L-2).
      - Floorplan script at trial synthesis
    * - DR-13
      - With a 0.6 ns SRAM clock lead, hold at DIN and BM fails on up to 2,100
@@ -128,8 +129,8 @@ First review
        ahead of their registers at the slow corner. Each macro clock pin has
        its own copy of its unit's root clock gate at the macro.
      - Hold reports at every macro input after the tree; hold-buffer area
-       script. After the tree the lead is 0.70 to 1.17 ns, hold repair adds
-       94 cells (0.038% of cell area), and hold slack is +0.10 ns
+       script. On the routed layout of run l4-route-16 the lead is 0.70 to
+       1.29 ns at the slow corner and hold buffers take 0.62% of cell area
    * - DR-14
      - Bank-stack channels fill to 80 to 90%, with about 340 wires entering
        each channel mouth.
@@ -137,9 +138,10 @@ First review
      - The per-bank arbiters and the state store's write mux sit at the east
        side of the lane zone, so one arbitrated request enters each channel.
      - Placement density per channel; Metal3 and Metal5 overflow at the
-       mouths after global route. The global route still overflows there,
-       mostly on the state store's four 256-bit write buses and its response
-       bus; narrowing the write path to 64 bits a lane is the planned fix
+       mouths after global route. The lanes now hand their state over in
+       64-bit words, and the state store's arbiter, write mux and response
+       register stand west of the state channel's mouth, so that only the
+       macro wrapper's nets enter it
    * - DR-15
      - The logic budget is 6.5 ns, not 6.7.
      - minor

@@ -11,3 +11,5 @@ orthoclase-sed
    lane_vc1
    design_review
    physical_checks
+   integration
+   integration_tables

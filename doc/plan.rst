@@ -2,12 +2,14 @@ Specification
 =============
 
 ``orthoclase_sed`` watches the MPEG-2 (ISO/IEC 13818-2) and VC-1 Advanced
-Profile (SMPTE 421M) elementary streams of up to 32 broadcast programs after
-the transport demultiplexer. It sends a record for each syntax or bound error
-that it finds, and for each picture a damage map of one bit per macroblock
-that tells which macroblocks a decoder could not reconstruct. It is one flat
-hardened block in IHP SG13G2, closed at 127.5 MHz (7.843 ns) in the slow
-corner (1.08 V, 125 C).
+Profile (SMPTE 421M) elementary streams of up to 16 broadcast programs after
+the transport demultiplexer. The plan's original goal was 32 programs on
+eight lanes. Trial synthesis set ``LANES`` to 4 under the sizing rule (see
+Sizes), so the block as built has four lanes and 16 streams. It sends a
+record for each syntax or bound error that it finds, and for each picture a
+damage map of one bit per macroblock that tells which macroblocks a decoder
+could not reconstruct. It is one flat hardened block in IHP SG13G2, closed
+at 127.5 MHz (7.843 ns) in the slow corner (1.08 V, 125 C).
 
 What the ports, registers and records do is given in the interface document,
 the hierarchy and the signals between units in *Units and their interfaces*,
@@ -36,7 +38,7 @@ Bytes enter on the west edge and records leave on the east edge.
    one code a cycle, escapes included, with every code table of both
    standards in logic. It sends error records to the error queue and map
    requests to the crossbar.
-4. The state store holds the stream states in two 64x64 macros, with a
+4. The state store holds the stream states in one 64x64 macro, with a
    state-valid bit per stream in flops.
 5. The map crossbar gives each damage bank its own arbiter over all lanes.
    Each bank holds the maps of four streams and turns each request into
@@ -45,7 +47,7 @@ Bytes enter on the west edge and records leave on the east edge.
    transmitter sends whole error and map records on the report port.
 7. The register port crosses from the 25 MHz register clock into the core
    domain, where the configuration, status and counter registers lie.
-8. The memory BIST controller runs a march test over all 19 macros, started
+8. The memory BIST controller runs a march test over all 10 macros, started
    and read through the register port.
 
 A segment counts as done only when its state write-back and all its map and

@@ -1,0 +1,591 @@
+Integration notes
+=================
+
+``orthoclase_sed`` reaches the chip as one flat hardened block in IHP SG13G2:
+four decode lanes serving 16 streams, 10 SRAMs and about 118,700 synthesized
+cells on an outline of 2445.12 x 1848.42 um. You place it as a macro, feed
+it from the chip's TopMetal2 grid through its TopMetal1 supply taps, and
+time it at chip level with its timing models.
+
+Layout figures are those of run l4-route-16 (commit ``02dcec8``), the routed
+layout that sign-off run l4-signoff-3 judged, unless a table names another
+run. The block is not signed off yet, and every figure marked with run
+l4-route-16 will be brought to the final layout.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 2445.12 x 1848.42 um (4.520 mm2) with its origin
+at the lower left corner. The abstract LEF declares it ``CLASS BLOCK`` with
+``FOREIGN orthoclase_sed 0 0``, so the LEF, the DEF and the GDS share that
+origin. The core, where the rows and macros lie, runs from (5.28, 7.56) to
+(2439.84, 1840.86).
+
+Place the block in orientation N, FN, FS or S, never rotated by 90
+degrees. Its pins lie on Metal2 on the north and south edges and on Metal3
+on the west and east edges, which are those layers' preferred directions,
+and its TopMetal1 straps run north to south. The floorplan assumes N: the
+stream input faces the transport demultiplexer on the west and the report
+port faces east toward the DMA. A mirrored placement moves these interfaces
+to the opposite edge, and the port budgets below were set for the edges
+given here.
+
+The block's tracks are 0.48 um apart in x (Metal2 and Metal4) and 0.42 um
+in y (Metal3 and Metal5), starting one pitch from the origin, and every
+signal pin sits on one of them. Put the origin on a point of the chip's own
+track grid so that the pins stay on the chip's tracks.
+
+Pins
+----
+
+The generated tables in `Pins and supply taps <integration_tables.rst>`_
+give every pin with its edge, layer and position, read from the routed
+layout. Signal pins are 0.20 x 0.72 um on Metal2 (north and south) and
+0.72 x 0.20 um on Metal3 (west and east), and reach the die edge. The bits
+of a bus are not in order along the edge.
+
+.. list-table:: Interfaces by edge (run l4-route-16)
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Position along the edge (um)
+   * - West
+     - Stream input
+     - ``in_tdata[63:0]``, ``in_tkeep[7:0]``, ``in_tid[3:0]``, ``in_tuser``,
+       ``in_tlast``, ``in_tvalid``, ``in_tready``
+     - y = 981 to 1074, at mid-height
+   * - East
+     - Report output
+     - ``rpt_tdata[63:0]``, ``rpt_tlast``, ``rpt_tvalid``, ``rpt_tready``
+     - y = 508 to 607, beside the lowest bank channel
+   * - North
+     - Register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``reg_irq``
+     - x = 15 to 768, over the input zone and the FIFO column
+   * - South
+     - Clocks
+     - ``core_clk``, ``test_clk0`` to ``test_clk3``
+     - x = 1202.88 to 1206.72, side by side
+   * - South
+     - Core reset and test
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - x = 775 to 1652, between the error queue and the bank column
+
+Every port has a buffer of its own inside the block. The constraints drive
+each input from an ``sg13g2_buf_4`` and load each output with 10 fF, so a
+stronger load or a weaker driver at chip level must be timed again.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Budget outside the block
+   * - Stream input (all ``in_*``)
+     - ``core_clk``
+     - func, mbist
+     - 2.9 ns, inputs and ``in_tready``
+   * - Report output (all ``rpt_*``)
+     - ``core_clk``
+     - func, mbist
+     - 4.3 ns, outputs and ``rpt_tready``
+   * - Register port (``reg_*`` but ``reg_clk``)
+     - ``reg_clk``
+     - func, mbist
+     - 18 ns, ``reg_rst_n`` included
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - func, mbist
+     - 3.9 ns (the chains are idle, the ports are bounded only)
+   * - ``core_rst_n``
+     - none
+     - func, mbist
+     - at most one core period (7.843 ns) from the pin to the reset
+       synchronizer, no hold check
+   * - ``scan_in[4g+3:4g]``, ``scan_out[4g+3:4g]``
+     - ``test_clk<g>``
+     - shift
+     - 9 ns
+   * - Stream input, report output and register port
+     - ``test_clk0``
+     - shift
+     - 9 ns (``in_tready`` also has a 20 ns bound from ``test_clk3``)
+   * - Every port but the clocks, ``test_mode`` and ``scan_en``
+     - ``test_clk`` (on ``test_clk0``)
+     - capture
+     - 9 ns
+
+A budget is the time that everything outside the block may take, on the way
+in and on the way out, and the minimum outside delay is 0 for hold. Budgets
+count from the mean clock arrival at the block's registers, not from the
+edge at the clock pin, so the block's own insertion delay does not eat into
+them. The 9 ns of the test modes belongs to the tester, and the chip's pads
+and wires between the tester and the block must come out of it.
+
+Keep-outs and free layers
+-------------------------
+
+The abstract LEF obstructs Metal1 to Metal5 over the whole block, apart from
+the pin shapes, and TopMetal1 from x = 35.28 to 2398.28 um over its full
+height. Route nothing of the chip over the block on those layers. The two
+narrow TopMetal1 strips at the west and east ends are open in the abstract
+but lie inside the outline, so treat them as blocked too.
+
+TopMetal2 is left to the chip. The block draws nothing on it, so the chip's
+power grid and long signals can cross the block on TopMetal2.
+
+Inside the block, the SRAMs block Metal1 to Metal4, and Metal2 and Metal4 are
+closed between the bank column and the east die edge. None of this changes
+what the abstract already obstructs.
+
+Each signal pin in the LEF carries its antenna data (gate area and the metal
+and cut areas on the block's side). Where the chip's antenna check cannot
+see across the block's edge, put an ``sg13g2_antennanp`` diode beside each
+input of the block.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.20 V nominal (1.08 V at
+the slow corner). The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are tied to
+``VDD`` inside the block. The grid has Metal1 rails in every row, Metal5
+straps east to west, and TopMetal1 straps north to south, 20 um wide, 80 um
+apart and 3 um between ``VDD`` and ``VSS``, as the plan's power grid section
+describes.
+
+Supply taps
+~~~~~~~~~~~
+
+Five TopMetal1 straps of each net end in a tap at the south edge
+(y = 0 to 10 um) and another at the north edge (y = 1838.42 to 1848.42 um),
+20 taps in all. Each tap is a 20 x 10 um pin shape. The ``VDD`` taps stand at
+x = 285.28, 765.28, 1245.28, 1725.28 and 2205.28 um (centres), and each
+``VSS`` tap 23 um east of a ``VDD`` tap. The generated tables list all 20 and
+are checked against the feed points that sign-off is given.
+
+Connect every tap. Drop the chip's TopMetal2 straps onto the tap shapes
+through TopVia2, or run chip TopMetal1 into them from outside the outline.
+The IR drop figures below hold every tap at the supply and count nothing of
+the chip's grid.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2% per rail at 1.25 times the larger of full-load functional
+and shift power, and in a hierarchy the drops of the levels add. The drop
+that the block takes from its taps was measured by the IR drop check on the
+routed layout at the typical corner, with the workload's activity in
+functional mode and the shift activity model (half of the shift cycles at
+every flop, every clock gate open). A static drop grows in proportion to the
+current, so the fourth column is the third times 1.25, and the last column
+gives what is left of the 2% for the chip.
+
+.. list-table:: Block drop and the share left for the chip (run l4-route-16)
+   :header-rows: 1
+
+   * - Case
+     - Power (current at 1.20 V)
+     - Drop at measured power, VDD / VSS
+     - Drop at 1.25 times, VDD / VSS
+     - Left of 2% for the levels above, VDD / VSS
+   * - Functional workload
+     - 76.9 mW (64.1 mA)
+     - 0.98% / 0.92%
+     - 1.23% / 1.15%
+     - 0.77% / 0.85% (9.2 / 10.2 mV)
+   * - Scan shift
+     - 110.8 mW (92.4 mA)
+     - 1.61% / 1.57%
+     - 2.02% / 1.96%
+     - none / 0.04% (0.5 mV)
+
+Shift has the larger power, so it sets the case. In shift the block alone
+takes all of the 2% on ``VDD`` and leaves almost nothing on ``VSS``, so as
+the layout stands the chip's grid above the taps has no share of the budget
+in scan test. The shift miss stands in the pending list (row ``ir_drop``,
+5 pins around one repair buffer at 1.613%, the rest of the die under 1.6%),
+and the previous layout gave 1.28% and 1.36% in shift. How the 2% is shared
+between the block and the chip is for the chip team to set. Bring the
+block's share to the final run.
+
+For the chip's power budget, the workload run gives 75.6 mW of standard-cell
+power and 1.3 mW in the SRAMs at the typical corner, and the idle run
+5.65 mW of standard-cell power with no stream active (run l4-route-16,
+idle power check).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Modes
+     - Reaches
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.843 ns
+     - func, mbist
+     - 12,143 registers through four group clock muxes and the root clock
+       gates, and the 15 SRAM clock pins
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 40 ns, asynchronous to ``core_clk``
+     - func, mbist
+     - the register port's 86 registers
+   * - ``test_clk0`` to ``test_clk3``
+     - ``test_clk0`` to ``test_clk3``
+     - 20 ns, rising at 0, 5, 10 and 15 ns
+     - shift
+     - shift group ``g`` on ``test_clk<g>``; the register port on
+       ``test_clk0``
+   * - ``test_clk``
+     - ``test_clk0``
+     - 20 ns
+     - capture
+     - all 12,229 registers
+
+The timing models' arcs start at the clock pins, so they carry the block's
+insertion delay. When you build the chip's clock tree, give each clock pin
+of the block the mean arrival below as its insertion delay. The chip's
+registers on the block's interfaces then switch with the block's port
+registers, which is what the port budgets assume. The four test clocks must
+reach the block with their 5 ns stagger, each on its own net.
+
+The table gives the arrival of the rising edge at the block's registers,
+measured from the edge at the clock pin with propagated clocks on extracted
+wires and without derates. SRAM clock pins are left out.
+
+.. list-table:: Clock arrival at the registers in ns, earliest / mean / latest (skew), run l4-route-16
+   :header-rows: 1
+
+   * - Clock, mode
+     - Slow (1.08 V, 125 C)
+     - Typical (1.20 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``core_clk``, func
+     - 2.204 / 2.414 / 2.718 (0.513)
+     - 1.415 / 1.550 / 1.764 (0.349)
+     - 0.964 / 1.055 / 1.221 (0.257)
+   * - ``reg_clk``, func
+     - 2.487 / 2.490 / 2.495 (0.007)
+     - 1.634 / 1.638 / 1.642 (0.008)
+     - 1.131 / 1.135 / 1.138 (0.007)
+   * - ``test_clk0``, shift
+     - 3.186 / 3.297 / 4.418 (1.232)
+     - 1.921 / 2.019 / 2.695 (0.774)
+     - 1.199 / 1.286 / 1.694 (0.495)
+   * - ``test_clk1``, shift
+     - 2.495 / 2.610 / 2.788 (0.293)
+     - 1.598 / 1.664 / 1.775 (0.177)
+     - 1.087 / 1.127 / 1.208 (0.121)
+   * - ``test_clk2``, shift
+     - 2.269 / 2.402 / 2.529 (0.260)
+     - 1.443 / 1.519 / 1.599 (0.156)
+     - 0.977 / 1.021 / 1.074 (0.098)
+   * - ``test_clk3``, shift
+     - 2.424 / 2.539 / 2.750 (0.326)
+     - 1.542 / 1.628 / 1.779 (0.237)
+     - 1.036 / 1.107 / 1.222 (0.186)
+   * - ``test_clk``, capture
+     - 3.186 / 3.517 / 4.418 (1.232)
+     - 1.921 / 2.157 / 2.695 (0.774)
+     - 1.199 / 1.374 / 1.694 (0.495)
+
+The functional and shift rows come from the clock tree check on that
+layout. The capture row was measured once for this guide by the same
+method in capture mode, since the check covers only the functional and
+shift modes. Insertion delay is limited to 3.0 ns in the core domain, and
+skew to 0.7 ns in the core domain and in each shift group. ``test_clk0``
+misses the skew limit at the slow and the typical corner, because the
+register port's registers take that clock late behind a weak port buffer
+and a repair buffer (pending rows ``clock_tree`` and
+``orthoclase_sed:clocks``). The same cause gives the capture row its latest
+arrival. ``reg_clk`` has no limit of its own.
+
+The SRAM clock pins switch ahead of the registers of their own wrapper, so
+that the macro inputs keep their hold. This lead is 0.70 to 1.29 ns at the
+slow corner, 0.45 to 0.82 ns at the typical and 0.30 to 0.55 ns at the fast,
+over the 15 macro clock pins (run l4-route-16). It is internal to the block
+and does not change what the chip sees at the pins.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through
+a two-flop synchronizer in their own clock domain. The interface document
+(section Resets) gives what each clears, alone and together, and the block
+needs no order between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - After the release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 ``core_clk`` cycles (31.4 ns)
+     - ``in_tready`` stays low for 16 more ``core_clk`` cycles, and every
+       stream must be configured again
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles (160 ns)
+     - the first register transfer is taken in the first cycle in which
+       ``reg_req`` is high
+
+A synchronizer needs its clock running to release its reset, and the
+minimum lengths count cycles of a running clock. In the test modes the
+synchronizers are bypassed and both resets act directly on the registers,
+so the tester holds them high while the chains shift. In capture they are
+tester inputs with the 9 ns budget.
+
+Scan
+----
+
+Scan is full. The 12,229 registers fall into four shift groups, each clocked
+by its own test clock in shift and holding four chains, and every chain
+stays inside its group, so there is no lockup latch. Chains are ordered by
+placement, so their contents and lengths change with each layout: generate
+the tester's patterns from the final netlist and its chain report
+(``build/flow/scan_chains.rpt``), which names the first and last flop of
+each chain.
+
+.. list-table:: Scan chains (run l4-route-16)
+   :header-rows: 1
+
+   * - Group
+     - Shift clock
+     - Chains
+     - Ports
+     - Lengths
+     - Flops
+   * - 0
+     - ``test_clk0``
+     - 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 799, 799, 799, 799
+     - 3,196
+   * - 1
+     - ``test_clk1``
+     - 4 to 7
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 771, 771, 771, 772
+     - 3,085
+   * - 2
+     - ``test_clk2``
+     - 8 to 11
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - 751, 751, 751, 752
+     - 3,005
+   * - 3
+     - ``test_clk3``
+     - 12 to 15
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - 735, 736, 736, 736
+     - 2,943
+
+Group 0 holds lane 0, the scanner, the error queue, the report path, the
+registers and the register port. Group 1 holds lane 1, the dispatcher and
+bank 0, group 2 lane 2, the crossbar, the state store and bank 1, and group 3
+lane 3, banks 2 and 3 and the memory BIST controller. The units document
+lists each unit's group. A full load takes 799 shift cycles (16.0 us at
+50 MHz).
+
+The tester's supply limits the peak current, so the groups shift on edges
+5 ns apart. In capture every group clock mux takes ``test_clk0`` while
+``scan_en`` is low, so all four groups capture on that one pin and
+``test_clk1`` to ``test_clk3`` are not used. Run the tester as follows:
+
+#. Set ``test_mode`` to 1 and keep it there for the whole scan test. Hold
+   ``core_rst_n`` and ``reg_rst_n`` high while the chains shift.
+#. With every test clock low, raise ``scan_en``. Every root clock gate is
+   then forced open from the first shift edge.
+#. Shift with the four test clocks at 20 ns and a 50% duty cycle, rising at
+   0, 5, 10 and 15 ns. Drive ``scan_in[4g+k]`` and strobe ``scan_out[4g+k]``
+   against ``test_clk<g>`` within the 9 ns budget.
+#. Stop the test clocks low and lower ``scan_en``.
+#. Pulse ``test_clk0`` for capture and hold the other three low. Every port
+   is timed against this clock with the 9 ns budget.
+#. Stop ``test_clk0`` low, raise ``scan_en`` and shift the response out while
+   the next pattern shifts in.
+
+``scan_en`` and ``test_mode`` are held constant in every timed mode, so no
+constraint times their changes. Change them only while the test clocks are
+stopped, and leave time for the ``scan_en`` buffer tree, whose delay has not
+been reported. In functional use tie both low. ``scan_in`` then reaches no
+register, and ``scan_out`` carries the functional value of each chain's last
+flop.
+
+A gate-level shift simulation of the routed netlist shifts random data and
+a walking one through all 16 chains with the four staggered clocks, and a
+proof from the cells' Liberty functions shows that ``scan_en`` alone selects
+every scan input and opens every root clock gate. Both pass on run
+l4-route-16. No test patterns have been generated for the block, so its
+fault coverage is not known.
+
+Memory BIST
+-----------
+
+A March C- test covers all 10 SRAMs at once, both ports of each two-port
+macro, and is started and read through the register port. It runs on
+``core_clk``, timed at 127.5 MHz in the mbist mode, with ``test_mode`` and
+``scan_en`` low. The interface document (section Memory BIST) gives the
+register fields.
+
+#. Disable every stream (``STREAM_CFG[s]`` bit 0 to 0) and wait until
+   ``STATUS`` bit 0 (idle) reads 1.
+#. Write 1 to ``BIST`` bit 0 (address ``0x008``). If ``BIST`` bit 3
+   (refused) then reads 1, a stream was still enabled or the block was not
+   idle, and nothing ran.
+#. Wait about 10,500 ``core_clk`` cycles (82 us at 127.5 MHz). ``in_tready``
+   stays low meanwhile. With ``IRQ_ENABLE`` bit 2 set, ``reg_irq`` rises at
+   the end.
+#. Read ``BIST``. Bit 1 (done) is 1, and bit 2 is 1 when every macro passed.
+   Bits 17:8 name each failing macro.
+#. Clear ``IRQ_STATUS`` bit 2 by writing 1 to it, and configure the streams
+   again. The end of BIST has cleared every stream's state-valid and
+   map-valid bits.
+
+.. list-table:: Failing macro mask
+   :header-rows: 1
+
+   * - ``BIST`` bit
+     - Macro
+     - Instance
+   * - 8 to 11
+     - Slice FIFOs of lanes 0 to 3
+     - ``g_lane[i].u_slice_fifo.u_ram.u_macro``
+   * - 12 to 15
+     - Damage banks 0 to 3
+     - ``g_bank[b].u_map_bank.u_ram.u_macro``
+   * - 16
+     - State macro
+     - ``u_state_store.g_ram[0].u_ram.u_macro``
+   * - 17
+     - Error queue
+     - ``u_error_queue.u_ram.u_macro``
+
+The test names a failing macro, not the failing address or bit. The bench's
+``bist`` run passes on the RTL, and sign-off run l4-signoff-3 ran every bench
+run, ``bist`` among them, on the synthesized and the routed netlists.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into
+``build/flow/views/``, and ``make gds`` the merged GDS. Each corner is
+written in sessions of its own, and every view of a corner rests on that
+corner's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``orthoclase_sed.lef``
+     - Abstract: outline, signal pins, supply taps, obstructions and antenna
+       data
+   * - ``orthoclase_sed.v``
+     - Routed netlist, flat, with the unit paths in the instance names
+   * - ``orthoclase_sed_CORNER.spef``
+     - Extracted parasitics for ``slow``, ``typ`` and ``fast``, with the
+       capacitance at 1.12, 1.0 and 0.88 times nominal and the technology
+       LEF's via resistances, read the way sign-off reads each corner
+   * - ``orthoclase_sed_CORNER.lib``
+     - Timing model of the functional mode at 1.08 V and 125 C, 1.20 V and
+       25 C, or 1.32 V and -40 C
+   * - ``orthoclase_sed_MODE_CORNER.sdc``
+     - Constraints of ``func``, ``mbist``, ``shift`` and ``capture`` at each
+       corner, standing alone
+   * - ``build/flow/final.gds``
+     - Layout, merged from the routed DEF with the cells' and SRAMs' GDS
+   * - ``build/flow/final_pg.v``
+     - Routed netlist with the supply connections, for chip-level LVS
+
+The mode constraints in ``constraints/`` count the port budgets from the
+mean clock arrival at the block's registers through an SDC procedure of the
+sign-off command. The copies in the views write each such delay as a plain
+number from the edge at the clock pin instead: the budget plus that
+corner's mean arrival for an input, and the budget less it for an output.
+They therefore hold only for this layout and corner, and need nothing
+outside the kit's views. The timing models are written from the functional
+copy without its driving cells, because a driving cell would be counted
+into every arc.
+
+The views of run l4-route-16 were written before the typical corner and the
+standalone mode constraints were added to ``make views``, so they hold the
+slow and fast corners and the functional constraints only.
+
+The timing models cover the functional mode only. Time the mbist, shift and
+capture modes of the block flat, with its netlist, the corner's SPEF and the
+mode's constraints. Timing flat across the chip and the block has not been
+run.
+
+Pin tables
+----------
+
+The pin and tap tables are written from the routed DEF. Run this from the
+repository root after a new layout, naming the run:
+
+.. code-block:: sh
+
+   python3 scripts/integration_tables.py build/flow/final.def signoff/supply_taps.toml --run l4-route-16
+
+The script prints the pin count of each edge and compares the supply taps
+with the sign-off feed points. It exits with status 1 and names the file and
+line when the DEF is missing, when a line of its pin section cannot be read
+(seen on a copy with one pin's location cut), when the pin section has no
+end (seen on a DEF cut short), when a pin touches no die edge, and when the
+taps differ from the feed points (seen with one tap moved by 1 um).
+
+Open items
+----------
+
+The block is not signed off. The open items stand in ``signoff/pending``
+with their figures, and will be brought to the final run.
+
+.. list-table:: Open items (runs l4-route-16 and l4-signoff-3)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for you
+   * - Hold in scan capture
+     - -0.012 ns at the slow corner, 2 endpoints in the register port
+     - two register port paths can lose hold in capture at the slow corner
+   * - Port register skew on ``test_clk0``
+     - 1.13 ns in shift and 0.91 ns in capture at the slow corner (limit
+       0.6 ns)
+     - the register port's registers switch up to 1.1 ns after the mean
+       that the budgets count from, so its outputs leave that much later
+   * - Clock tree of shift group 0
+     - skew 1.23 ns at the slow corner and 0.77 ns at the typical (limit
+       0.7 ns), insertion 4.42 ns
+     - the ``test_clk0`` figures in the clock table will change
+   * - Static IR drop in shift
+     - ``VDD`` 1.613% at 5 pins (limit 1.6%)
+     - no share of the IR budget is left for the chip in shift
+   * - Routed setup as the flow reads it
+     - -0.05 ns worst, -0.16 ns in all, on the slow corner's wires
+     - sign-off's own setup check passes in every mode and corner
+   * - Global route overflow
+     - 19,478 gcell edges over the adjusted capacity, none short of free
+       tracks
+     - none; the detailed route is clean
+   * - Throughput goal
+     - 2,328 Mb/s against the locked 2,560 Mb/s, written for 32 streams
+     - none; the 16 streams need 1,280 Mb/s
+
+These were not checked at all: metal density and fill, since the sign-off
+command does not check density; scan test patterns and their fault coverage;
+the mbist, shift and capture modes at chip level; and the drop of the chip's
+grid added to the block's.
