@@ -75,17 +75,41 @@ GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
 	$(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 
-# Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner
+# Hand-off views: abstract LEF and netlist, and for each corner a SPEF, a timing model and the
+# constraints of every mode with the port delays as numbers
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func mbist shift capture
+VIEW_INPUTS = $(BUILD)/final.odb flow/views.tcl flow/hooks.tcl $(HOOK_FILES) $(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES))) $(SETTINGS)
+# Run the sessions of one corner: extraction first, then each mode's constraints, then the model
+view_sessions = (VIEW_CORNER=$(1) VIEW_TASK=extract $(LAYOUT) flow/views.tcl \
+	&& for mode in $(VIEW_MODES); do VIEW_CORNER=$(1) VIEW_TASK=sdc VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl || exit 1; done \
+	&& VIEW_CORNER=$(1) VIEW_TASK=model $(LAYOUT) flow/views.tcl)
+
 views: final
-	$(call stage,views_slow,$(BUILD)/final.odb flow/views.tcl flow/hooks.tcl $(HOOK_FILES) constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_slow.lib,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
-	$(call stage,views_fast,$(BUILD)/final.odb flow/views.tcl flow/hooks.tcl $(HOOK_FILES) constraints/func.sdc $(SETTINGS),$(BUILD)/views/orthoclase_sed_fast.lib,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	$(call stage,views_slow,$(VIEW_INPUTS),$(BUILD)/views/orthoclase_sed_slow.lib,$(call view_sessions,slow))
+	$(call stage,views_typ,$(VIEW_INPUTS),$(BUILD)/views/orthoclase_sed_typ.lib,$(call view_sessions,typ))
+	$(call stage,views_fast,$(VIEW_INPUTS),$(BUILD)/views/orthoclase_sed_fast.lib,$(call view_sessions,fast))
+	@echo "Hand-off views written:"; grep -h '^Wrote ' $(BUILD)/views_slow.log $(BUILD)/views_typ.log $(BUILD)/views_fast.log | sed 's/^Wrote /  /'
+
+# Timing model against flat timing of the routed layout, at each corner, on the views that make views wrote
+.PHONY: model-check
+model-check:
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		echo "model check, $$corner corner: flat timing, log in $(BUILD)/model_check_$$corner.log"; \
+		MODEL_CORNER=$$corner $(LAYOUT) scripts/model_check.tcl > $(BUILD)/model_check_$$corner.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/model_check_$$corner.log; echo "flat timing failed"; status=1; continue; }; \
+		python3 scripts/model_check.py $(BUILD)/views/orthoclase_sed_$$corner.lib $(BUILD)/model_check_$$corner.csv \
+			> $(BUILD)/model_check_$$corner.rpt || status=1; \
+		tail -n 1 $(BUILD)/model_check_$$corner.rpt; \
+	done; exit $$status
 
 gds: final
 	$(call stage,gds,$(BUILD)/final.def scripts/def_to_gds.py,$(BUILD)/final.gds,$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/final.def $(BUILD)/final.gds --lyt $(PLATFORM)/sg13g2.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)))
 
-# Layout picture from the GDS; runs/layout.png is written by this target
-picture: gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds runs/layout.png --width 1000
+# Layout picture from the routed DEF, with the cells coloured by unit, the macros and the clock trunks,
+# named after the run that made the layout (make picture RUN=NAME); runs/layout.png is written here
+picture: final
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def runs/layout.png --run "$(RUN)" $(addprefix --lef ,$(GDS_LEFS))
 
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
@@ -129,6 +153,21 @@ clock-tree:
 	LAYOUT="$(LAYOUT)" scripts/clock_tree_check.sh
 
 physical-checks: idle-power ir-drop hold-area clock-tree
+
+# The power checks write to PWR_OUT; give it together with BUILD to check a copy of a layout
+PWR_OUT ?= build/pwr
+export PWR_OUT
+
+# IR drop pictures of each rail from the ir-drop check's voltages, named after the run that made the
+# layout (make ir-maps RUN=NAME)
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_picture.py $(PWR_OUT) runs --run "$(RUN)"
+
+# Pin and supply tap tables of the integration notes; doc/integration_tables.rst is written here
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py $(BUILD)/final.def signoff/supply_taps.toml --run "$(RUN)" --out doc/integration_tables.rst
 
 # Equivalence of the routed netlist with the RTL, scan held off
 equivalence: final
