@@ -133,6 +133,34 @@ idle stream takes the lane with the most free FIFO space, the lowest index
 on a tie.
 """
 
+ESCAPES = """\
+Escape-dense VC-1
+-----------------
+
+``vc1_escapes`` and ``vc1_escapes_lane`` load the lanes with the VC-1 codes
+that take two cycles: escapes of modes 1, 2 and 3 and nonzero DC
+differentials. Every picture is an I picture cut into slices of one row, so
+every macroblock is parsed. Every block is coded, has a nonzero DC
+differential and opens with an escape, the modes taken in turn, and further
+coefficients are escapes three times in ten, again in turn. A mode 2 escape
+whose run would pass the end of the block is written as mode 3 instead. The
+quantizer index runs from 3 to 12 over the streams, so both coding set
+classes and both escape size codings occur. ``vc1_escapes_lane`` holds one
+stream only, so that one lane parses it alone.
+"""
+
+BITPLANES = """\
+Bitplane reuse
+--------------
+
+In ``bitplane_reuse`` each picture is one macroblock row high, so a Norm-6
+plane has no tile rows and is coded as skipped columns and one skipped row
+alone. The planes are coded as Colskip and Norm-6 in turn, so that in some
+pictures the OVERFLAGS plane is Norm-6 right after an ACPRED plane in
+Colskip. The case is free of faults, so it must give its map
+records and nothing else.
+"""
+
 LIMITS = """\
 Limits
 ------
@@ -198,11 +226,13 @@ def write_readme(path, summaries):
             parts.append("\n``DROP_TOTAL`` must read {:,}.\n".format(
                 summary["dropped"]))
         if case.figures:
-            parts.append("\nThe bench's ``FIGURE es_mbps`` counts the {:,} "
+            parts.append("\nThe bench's ``FIGURE {}`` counts the {:,} "
                          "bytes of this case. Code statistics of the "
-                         "generated streams:\n\n".format(summary["bytes"]))
+                         "generated streams:\n\n".format(case.figure,
+                                                         summary["bytes"]))
             for line in case.figures:
                 parts.append("- {}\n".format(line))
-    parts.append("\n" + LANE_REUSE + "\n" + SWEEPS + "\n" + LIMITS)
+    parts.append("\n" + LANE_REUSE + "\n" + SWEEPS + "\n" + ESCAPES + "\n" +
+                 BITPLANES + "\n" + LIMITS)
     with open(path, "w") as handle:
         handle.write("".join(parts))

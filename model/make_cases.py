@@ -33,6 +33,7 @@ class Case:
     disables: dict = field(default_factory=dict)
     notes: dict = field(default_factory=dict)
     figures: list = field(default_factory=list)
+    figure: str = "es_mbps"
 
 
 def stream_config(case):
@@ -558,9 +559,94 @@ def crossbar_case():
     return case
 
 
+def escape_streams(streams, target, seed_base):
+    """Escape-dense VC-1 streams of about target bytes each, with their
+    code statistics summed."""
+    per_stream = {}
+    notes = {}
+    totals = dict(codes=0, bits=0, blocks=0, nonzero_dc=0,
+                  escapes={1: 0, 2: 0, 3: 0})
+    sizes = [(176, 64), (224, 48), (160, 80), (208, 64)]
+    for stream in streams:
+        width, height = sizes[stream // 2 % len(sizes)]
+        pictures = 1
+        while True:
+            data, counts = vc1_cases.escape_stream(seed_base + stream, width,
+                                                   height, pictures)
+            if len(data) >= target:
+                break
+            pictures += 1
+        per_stream[stream] = split(stream, data)
+        notes[stream] = "VC-1 {}x{}, {} I pictures".format(width, height,
+                                                           pictures)
+        for key in ("codes", "bits", "blocks", "nonzero_dc"):
+            totals[key] += counts[key]
+        for mode in (1, 2, 3):
+            totals["escapes"][mode] += counts["escapes"][mode]
+    return per_stream, notes, totals
+
+
+def escape_figures(totals):
+    escapes = sum(totals["escapes"].values())
+    return [
+        "{:,} codes of {:.2f} bits on average, of which {:.1%} are escapes "
+        "({:,} of mode 1, {:,} of mode 2 and {:,} of mode 3)".format(
+            totals["codes"], totals["bits"] / totals["codes"],
+            escapes / totals["codes"], totals["escapes"][1],
+            totals["escapes"][2], totals["escapes"][3]),
+        "{:,} blocks, every one coded, {:,} of them with a nonzero DC "
+        "differential".format(totals["blocks"], totals["nonzero_dc"]),
+    ]
+
+
+def vc1_escapes_case():
+    case = Case("vc1_escapes", "VC-1 I pictures with escapes of modes 1, 2 "
+                "and 3 and a nonzero DC differential in every block, on all "
+                "16 streams back to back")
+    per_stream, case.notes, totals = escape_streams(range(STREAMS), 6000,
+                                                    300)
+    for stream in per_stream:
+        case.standards[stream] = VC1
+    weights = {stream: len(chunks) for stream, chunks in per_stream.items()}
+    case.chunks = interleave(per_stream, 8, weights=weights, longest_burst=2)
+    case.figures = escape_figures(totals)
+    case.figure = "vc1_escape_mbps"
+    return case
+
+
+def vc1_escapes_lane_case():
+    case = Case("vc1_escapes_lane", "The escape-dense VC-1 content of "
+                "vc1_escapes on one stream, which one lane parses alone")
+    per_stream, case.notes, totals = escape_streams([0], 12000, 340)
+    case.standards[0] = VC1
+    case.chunks = per_stream[0]
+    case.figures = escape_figures(totals)
+    case.figure = "vc1_escape_lane_mbps"
+    return case
+
+
+def bitplane_reuse_case():
+    case = Case("bitplane_reuse", "VC-1 I pictures one macroblock row "
+                "high whose OVERFLAGS plane may follow a Colskip ACPRED "
+                "plane")
+    per_stream = {}
+    for stream, width in enumerate([64, 80, 96, 112, 160, 176]):
+        source = vc1_cases.writer(500 + stream, width=width, height=16,
+                                  gop="I", overlap=1, pqindex=5,
+                                  bitplane_modes=["colskip", "norm6"])
+        per_stream[stream] = split(stream, join(source.stream(12)))
+        case.standards[stream] = VC1
+        case.notes[stream] = ("VC-1 {}x16, 12 I pictures, bitplanes Colskip "
+                              "and Norm-6 in turn".format(width))
+    case.chunks = interleave(per_stream, 9)
+    check_clean(case, per_stream)
+    return case
+
+
 BUILDERS = [small_case, errors_mpeg2_case, errors_vc1_case, ordering_case,
             workload_case, tables_case, lone_error_case, fairness_case,
-            hops_case, crossbar_case]
+            hops_case, crossbar_case, vc1_escapes_case,
+            vc1_escapes_lane_case, bitplane_reuse_case]
 
 
 def main():

@@ -33,6 +33,20 @@ def workload_stream(seed, width, height, pictures=9):
     return data, (source.codes, source.code_bits, source.escapes)
 
 
+def escape_stream(seed, width, height, pictures):
+    """I pictures of one-row slices, so every macroblock is parsed, with
+    every block coded, a nonzero DC differential in each, and each block
+    opening with an escape of modes 1, 2 and 3 in turn."""
+    source = writer(seed, width=width, height=height, gop="I",
+                    rows_per_slice=1, coefficients=4.0, escape_share=0.3,
+                    escape_modes=[1, 2, 3], dc_nonzero=True, all_coded=True,
+                    pqindex=3 + seed % 10, overlap=seed % 3 == 0)
+    data = join(source.stream(pictures))
+    return data, dict(codes=source.codes, bits=source.code_bits,
+                      escapes=dict(source.escape_counts),
+                      blocks=source.blocks, nonzero_dc=source.nonzero_dc)
+
+
 def with_fault(seed, kind, picture=0, slice_index=1, macroblock=2, value=0,
                pictures=3, **settings):
     source = writer(seed, **settings)

@@ -100,6 +100,9 @@ class Vc1Config:
     pb_intra: float = 0.05
     pb_direct: float = 0.25
     pb_coefficients: float = 3.0
+    escape_modes: list = field(default_factory=list)
+    dc_nonzero: bool = False
+    all_coded: bool = False
 
     def mb_width(self):
         return (self.width + 15) // 16
@@ -127,6 +130,10 @@ class Vc1Writer:
         self.escapes = 0
         self.picture_index = 0
         self.mode_index = 0
+        self.escape_counts = {1: 0, 2: 0, 3: 0}
+        self.escape_turn = 0
+        self.blocks = 0
+        self.nonzero_dc = 0
 
     # Sequence layer
 
@@ -617,6 +624,8 @@ class Vc1Writer:
     def macroblock(self, writer, picture, left, state, fault):
         coded = [1 if self.random.random() < 0.75 else 0 for block in range(4)]
         coded += [1 if self.random.random() < 0.5 else 0 for block in range(2)]
+        if self.config.all_coded:
+            coded = [1] * 6
         if fault and fault.kind in ("run", "level", "escape_twice",
                                     "truncate"):
             coded[0] = 1
@@ -890,12 +899,18 @@ class Vc1Writer:
                  (0, 1): tables.DC_LUMA_HIGH,
                  (1, 1): tables.DC_CHROMA_HIGH}[(int(chroma), high)]
         extra = {1: 2, 2: 1}.get(pquant, 0)
+        self.blocks += 1
         if self.random.random() < 0.01:
             writer.put_code(table.encode(tables.DC_ESCAPE)
                             + format(self.random.randrange(1, 256), "0{}b"
                                      .format(8 + extra)) + "0")
+            self.nonzero_dc += 1
             return
         magnitude = min(int(self.random.expovariate(0.25)), 40)
+        if self.config.dc_nonzero:
+            magnitude = max(1, magnitude)
+        if magnitude:
+            self.nonzero_dc += 1
         code = table.encode(magnitude)
         if magnitude:
             if extra:
@@ -936,6 +951,17 @@ class Vc1Writer:
             if fault and number == 0:
                 self.coefficient_fault(writer, table, state, fault)
                 return
+            if self.config.escape_modes and (
+                    number == 0 or self.random.random() <
+                    self.config.escape_share):
+                if position == limit:
+                    last = 1
+                run = self.forced_escape(writer, index, table, last,
+                                         position, limit, state)
+                position += run + 1
+                if last:
+                    return
+                continue
             self.put_coefficient(writer, index, table, last, run, level,
                                  state)
             position += run + 1
@@ -958,18 +984,56 @@ class Vc1Writer:
             writer.put_code(table.encode((last, run, level)) + sign)
             return
         escape = table.encode("escape")
-        writer.escapes += 1
         offset = tables.max_level(index, last, run)
         if offset and table.has((last, run, level - offset)):
             writer.put_code(escape + "1" + table.encode(
                 (last, run, level - offset)) + sign)
+            writer.escapes += 1
+            self.escape_counts[1] += 1
             return
         longest = tables.max_run(index, last, level)
         if longest >= 0 and table.has((last, run - longest - 1, level)):
             writer.put_code(escape + "01" + table.encode(
                 (last, run - longest - 1, level)) + sign)
+            writer.escapes += 1
+            self.escape_counts[2] += 1
             return
         self.put_mode3(writer, escape, last, run, level, state)
+
+    def forced_escape(self, writer, index, table, last, position, limit,
+                      state):
+        """Write an escape of the next mode of escape_modes, and return its
+        run. A mode whose run does not fit before limit gives way to mode
+        3."""
+        modes = self.config.escape_modes
+        mode = modes[self.escape_turn % len(modes)]
+        self.escape_turn += 1
+        room = limit - position - (0 if last else 1)
+        run = level = None
+        if mode == 1:
+            runs = [run for run in range(min(3, room + 1))
+                    if tables.max_level(index, last, run)]
+            if runs:
+                run = self.random.choice(runs)
+                offset = tables.max_level(index, last, run)
+                level = offset + self.random.randint(1, offset)
+        elif mode == 2:
+            longest = tables.max_run(index, last, 1)
+            if 0 <= longest and longest + 1 <= room:
+                run = longest + 1 + self.random.randrange(
+                    min(2, longest + 1, room - longest))
+                level = 1
+        if run is None:
+            mode = 3
+            run = self.random.randrange(min(4, room + 1))
+            offset = tables.max_level(index, last, run)
+            level = self.random.randrange(max(2 * offset + 1, 100), 256)
+        before = dict(self.escape_counts)
+        self.put_coefficient(writer, index, table, last, run, level, state)
+        if self.escape_counts[mode] != before[mode] + 1:
+            raise ValueError("escape of mode {} for run {} level {} came "
+                             "out in another mode".format(mode, run, level))
+        return run
 
     def put_mode3(self, writer, escape, last, run, level, state):
         code = escape + "00" + str(last)
@@ -982,6 +1046,7 @@ class Vc1Writer:
         code += format(level & 0xFF, "08b")
         writer.put_code(code)
         writer.escapes += 1
+        self.escape_counts[3] += 1
 
     # Units
 

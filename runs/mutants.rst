@@ -188,3 +188,116 @@ same bench, with the fault models and the extra runs, on that RTL: bench
 16 of 16 items, mutants 27 of 30 over all modules and 16 of 20 in control
 logic, with the same survivors as the third run (sign-off run of the bench
 and mutants, 940 s for the mutants). The workload figure is 2,328 Mb/s.
+
+Fifth run
+---------
+
+Run mutants-5 is the sign-off run of the lock, design, bench, mutants and
+coverage checks on the committed RTL and bench, before the changes below.
+It drew the same mutants as the fourth run and gave the same counts: 27 of
+30 over all modules and 16 of 20 in control logic (90% and 80% by the
+design's own bench), with 2 set aside by rule and 2 replaced as proved
+equivalent. Coverage passed with 95.5% of lines and 92.4% of branches. The
+mutants took 1,307 s and the bench 381 s, of which the twelve runs take
+about 16 s and the rest is the build.
+
+Each survivor was applied by hand to a scratch copy of the RTL outside
+``rtl/``, behind a plusarg, and the bench was run on that copy. The table
+gives what that showed. "Reasoning" marks an argument from the RTL that no
+proof of this project has checked. The sign-off check's own proof stayed
+undecided within its time limit for all seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Draw
+     - Change
+     - Outcome
+   * - 10
+     - all
+     - rtl/lane_mpeg2.sv:1173, in lane 2: bit 1 of the parse context is held at 0
+       where ``next_component`` ends with ``mv_component`` set
+     - Equivalent (reasoning and experiment). Bit 1 is ``state[1]``, not
+       ``mv_component`` as the first table says. The function is inlined at
+       three places. Held at 0 after MOTION_CODE or after MOTION_RESIDUAL,
+       the tables run fails (a VLC error record where a RUN record is
+       expected), so the surviving mutant is the copy after DUAL_PRIME. Dual
+       prime is accepted only in P macroblocks that are not intra, have one
+       vector and no backward vector, so that copy always goes on to CBP
+       (32) or MB_ADDRESS (24), whose bit 1 is already 0.
+   * - 13
+     - all
+     - rtl/vc1_bitplane.sv:65, in lane 3: the Colskip arm of ``skip_columns``
+       is never taken
+     - Reaches the ports only through a design fault. The arm is taken only
+       in the mode step of a Norm-6 plane that has no tile rows, where
+       ``imode`` still holds the mode of the plane before. After a Colskip
+       ACPRED plane the design then reads a skip flag for every column of
+       the OVERFLAGS plane. The new run ``test=bitplanes`` (case
+       ``bitplane_reuse``) fails on the design (first mismatch in stream 2,
+       picture 0) and on the mutant (stream 2, picture 2), and passes on
+       both once the step uses the mode being decoded, which leaves the arm
+       unreachable. The run is a listed miss and stays out of the bench
+       list until the design is changed.
+   * - 31
+     - all
+     - rtl/clock_enable_hold.sv:22, front gate: ``|history_q`` inverted
+     - Changes the front clock gate alone (reasoning). The gate closes for
+       the two edges after the scanner goes quiet and then stays open while
+       idle. With ``in_tvalid`` low and the scanner started and idle, every
+       scanner register holds or is written with its own value, so gating
+       those edges or not changes no output. The scratch copy passed the
+       eleven runs other than tables.
+   * - 93
+     - control
+     - rtl/lane_mpeg2.sv:1243, lane 0: ``new_row`` written in every cycle
+     - Equivalent (reasoning). ``new_row_next`` differs from ``new_row`` only
+       in SLICE_A, and the SLICE_A step writes the right row before
+       SLICE_SETUP, which needs no bits and so follows at once, reads it.
+   * - 108
+     - control
+     - rtl/map_bank.sv:226, bank 3: ``map_valid`` never set
+     - Changes timing only (reasoning). Every open then fills the region,
+       which already holds all ones (filled after reset and BIST, and set
+       again after every readout). The extra 128 cycles per open can delay
+       ``in_tready`` and the order of records of different streams, which
+       the specification leaves free, so no test within it can catch this.
+   * - 109
+     - control
+     - rtl/map_bank.sv:73, bank 0: ``open_bad`` held at 0
+     - Unreachable from the ports (reasoning). The MPEG-2 engine refuses a
+       sequence with ``mb_width`` or ``mb_height`` above 255 or over 8,192
+       macroblocks, and the VC-1 engine refuses the same sizes and an entry
+       point above the sequence size, before any open is sent.
+   * - 110
+     - control
+     - rtl/lane_vc1.sv:1443, lane 3: the ``step && transient`` branch skipped
+       for ``block_end``
+     - Equivalent (reasoning). ``block_end`` is set only in the ``advance``
+       branch, and ``advance`` needs ``transient`` low, so the skipped
+       branch and the ones after it both leave it at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - Fourth run
+     - mutants-5
+   * - All modules
+     - 26 of 30
+     - 27
+     - 27
+   * - Control logic
+     - 14 of 20
+     - 16
+     - 16
+
+No survivor got a catching run in the bench list. The bench list of the
+design holds twelve runs, which is the most that sign-off takes, and the
+two new runs (``test=vc1_escapes`` and ``test=bitplanes``) are not in it,
+so the draw was not run again after this change. The counts above are
+therefore both before and after. Survivors 31 and 108 stay as the kind of
+change that a port-level bench cannot see, and survivor 13 waits for the
+bitplane fault to be mended.

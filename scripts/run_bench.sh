@@ -22,6 +22,7 @@ default_runs=(
   "+test=backpressure +seed=5"
   "+test=registers"
   "+test=tables"
+  "+test=vc1_escapes"
 )
 if [[ -n ${BENCH_RUNS:-} ]]; then
   mapfile -t runs <<< "$BENCH_RUNS"

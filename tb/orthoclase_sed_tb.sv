@@ -41,6 +41,8 @@ module orthoclase_sed_tb;
   localparam logic [31:0] ID_VALUE = 32'h5ED0_0104;
   localparam int BIST_MACROS = 10;
   localparam longint TARGET_MBPS = 80 * STREAMS;
+  localparam int LANES = STREAMS / 4;
+  localparam longint LANE_TARGET_MBPS = TARGET_MBPS / LANES;
 
   localparam logic [7:0] RECORD_ERROR = 8'h01;
   localparam logic [7:0] RECORD_MAP = 8'h02;
@@ -890,6 +892,49 @@ module orthoclase_sed_tb;
     check_totals();
   endtask
 
+  // Drive a case back to back and take its rate from the first beat taken
+  // to the last record, so that bytes still waiting in the slice FIFOs when
+  // the input ends are not counted as parsed
+  task automatic measure_case(input string name, output longint mbps);
+    longint cycles;
+    longint limit;
+    load_case(name);
+    apply_config();
+    arm_scoreboard();
+    note($sformatf("driving case %s back to back", name));
+    first_accept_cycle = -1;
+    accepted_bytes = 0;
+    drive_case(1'b0, 0);
+    if (!driver_completed) fail("input stopped early");
+    limit = DRAIN_LIMIT;
+    while (expected_left > 0 && core_cycle - last_activity_cycle <= limit) @(posedge core_clk);
+    cycles = core_cycle - first_accept_cycle + 1;
+    mbps = longint'(real'(accepted_bytes) * 8.0 * 1000.0 / (real'(cycles) * core_period_ns));
+    note($sformatf("%0d bytes parsed in %0d cycles", accepted_bytes, cycles));
+    wait_for_records();
+    check_totals();
+  endtask
+
+  // Escape-dense VC-1 on all streams, then the same content on one stream,
+  // which one lane parses alone
+  task automatic test_vc1_escapes();
+    longint mbps;
+    longint lane_mbps;
+    measure_case("vc1_escapes", mbps);
+    $display("FIGURE vc1_escape_mbps %0d", mbps);
+    note($sformatf("%0d Mb/s for %0d streams against %0d, %0d Mb/s a lane on average against %0d",
+                   mbps, STREAMS, TARGET_MBPS, mbps / LANES, LANE_TARGET_MBPS));
+    full_core_reset();
+    measure_case("vc1_escapes_lane", lane_mbps);
+    $display("FIGURE vc1_escape_lane_mbps %0d", lane_mbps);
+    note($sformatf("%0d Mb/s on one lane against %0d", lane_mbps, LANE_TARGET_MBPS));
+    if (mbps < TARGET_MBPS)
+      fail($sformatf("escape-dense VC-1 at %0d Mb/s, below the %0d Mb/s of %0d streams", mbps, TARGET_MBPS, STREAMS));
+    if (lane_mbps < LANE_TARGET_MBPS)
+      fail($sformatf("escape-dense VC-1 at %0d Mb/s on one lane, below the %0d Mb/s of four streams",
+                     lane_mbps, LANE_TARGET_MBPS));
+  endtask
+
   task automatic test_idle();
     longint records_before;
     for (int stream = 0; stream < STREAMS; stream++)
@@ -1481,6 +1526,7 @@ module orthoclase_sed_tb;
 
     case (test_name)
       "workload": test_workload();
+      "vc1_escapes": test_vc1_escapes();
       "idle": test_idle();
       "errors_mpeg2": begin
         run_case("errors_mpeg2", 1'b1, 0, 0);
@@ -1488,6 +1534,7 @@ module orthoclase_sed_tb;
       end
       "tables": run_case("tables", 1'b1, 0, 0);
       "errors_vc1": run_case("errors_vc1", 1'b1, 0, 0);
+      "bitplanes": run_case("bitplane_reuse", 1'b1, 0, 0);
       "ordering": run_case("ordering", 1'b1, 0, 0);
       "small": run_case("small", 1'b1, 0, 0);
       "reset_core": test_reset_core();

@@ -9,7 +9,7 @@ from model.mpeg2_cases import writer as mpeg2_writer
 from model.mpeg2_writer import Fault
 from model.sed_model import MPEG2, VC1
 from model.units import join
-from model.vc1_cases import writer as vc1_writer
+from model.vc1_cases import escape_stream, writer as vc1_writer
 
 MPEG2_SETTINGS = [
     dict(height=64),
@@ -65,3 +65,12 @@ def test_partly_parsed_flag():
     data = join(vc1_writer(9, gop="IPS").stream(3))
     flags = [record.flags for record in run_one(data, VC1).maps]
     assert flags == [0, 2, 0]
+
+
+@pytest.mark.parametrize("seed", [300, 305, 309])
+def test_escape_dense_vc1_stream(seed):
+    print("escape-dense VC-1 stream, seed", seed)
+    data, counts = escape_stream(seed, 176, 64, 2)
+    assert_clean(run_one(data, VC1))
+    assert all(counts["escapes"][mode] > 0 for mode in (1, 2, 3)), counts
+    assert counts["nonzero_dc"] == counts["blocks"] == 2 * 44 * 6, counts
