@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place cts grt droute eco test_hold final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
+.PHONY: flow synth floorplan scan pdn place cts grt droute eco supply_relief test_hold final views gds picture check-floorplan check-logs check-route check-droute early equivalence signoff
 
 # Synthesis through the detailed route and the repair on it at full size, with the floorplan, log and
 # route checks
@@ -59,8 +59,11 @@ droute: grt
 eco: droute
 	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/eco.odb,$(LAYOUT) flow/eco.tcl)
 
-test_hold: eco
-	$(call stage,test_hold,$(BUILD)/eco.odb flow/test_hold.tcl flow/hooks.tcl $(HOOK_FILES) constraints/capture.sdc $(SETTINGS),$(BUILD)/test_hold.odb,$(LAYOUT) flow/test_hold.tcl)
+supply_relief: eco
+	$(call stage,supply_relief,$(BUILD)/eco.odb flow/shift_power.tcl flow/supply_relief.tcl flow/hooks.tcl $(HOOK_FILES) constraints/shift.sdc $(SETTINGS),$(BUILD)/supply_relief.odb,{ $(LAYOUT) flow/shift_power.tcl && $(LAYOUT) flow/supply_relief.tcl; })
+
+test_hold: supply_relief
+	$(call stage,test_hold,$(BUILD)/supply_relief.odb flow/test_hold.tcl flow/hooks.tcl $(HOOK_FILES) constraints/capture.sdc $(SETTINGS),$(BUILD)/test_hold.odb,$(LAYOUT) flow/test_hold.tcl)
 
 final: test_hold
 	$(call stage,final,$(BUILD)/test_hold.odb flow/final.tcl flow/hooks.tcl $(HOOK_FILES) $(SETTINGS),$(BUILD)/final.def,$(LAYOUT) flow/final.tcl)
@@ -115,13 +118,14 @@ check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
 check-logs: final
-	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt droute eco test_hold final
+	$(CHECK_LOGS) $(BUILD) floorplan scan pdn place cts grt droute eco supply_relief test_hold final
 
 check-route: grt
 	python3 scripts/route_check.py $(BUILD)/grt_congestion_repair.rpt $(BUILD)/grt.log signoff/pending
 
 check-droute: final
 	python3 scripts/droute_check.py $(BUILD)/eco_drc.rpt $(BUILD)/eco.log signoff/pending
+	python3 scripts/droute_check.py $(BUILD)/supply_relief_drc.rpt $(BUILD)/supply_relief.log signoff/pending
 	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/test_hold.log signoff/pending capture_slack
 	python3 scripts/droute_check.py $(BUILD)/test_hold_drc.rpt $(BUILD)/final.log signoff/pending
 

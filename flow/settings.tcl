@@ -149,6 +149,13 @@ set droute_thread_count 8
 set eco_rounds 8
 set routed_hold_margin 0.05
 
+# Supply relief
+# A cell that draws more than relief_power_min in scan shift at the slow corner, about 16 times a mean
+# cell, is moved to within relief_reach of the middle of a TopMetal1 strap pair (see the supply
+# relief stage). The pair's straps run 23 um apart, so the reach keeps the cell under them.
+set relief_power_min 12e-6
+set relief_reach 12.0
+
 # Extraction
 # Sign-off extracts the routes with the platform's rules, the technology LEF's via resistances (20 ohm
 # a cut on Via1 to Via4, 4 on TopVia1) and the capacitance scaled for each corner: its parasitics of

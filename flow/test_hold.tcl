@@ -11,7 +11,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_corners
-read_db $build_dir/eco.odb
+read_db $build_dir/supply_relief.odb
 source $platform_dir/setRC.tcl
 source flow/hooks.tcl
 
