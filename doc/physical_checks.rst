@@ -34,7 +34,8 @@ Running the checks
      - ``hold_area.rpt``
    * - ``clock-tree``
      - ``scripts/clock_tree_check.sh``
-     - insertion delay 3.0 ns, skew 0.7 ns
+     - core domain: insertion delay 3.0 ns and skew 0.7 ns; each shift group:
+       skew 0.7 ns
      - ``clock_CORNER_MODE.rpt``
 
 The scripts take ``final.odb`` when it exists, else ``route.odb``,
@@ -113,7 +114,11 @@ SRAMs aside, from the edge of the clock at its port. The core domain is
 every register that ``core_clk`` reaches in functional mode, and shift group
 ``g`` is every register that ``test_clk<g>`` reaches in shift mode.
 Insertion delay is the latest arrival and skew the latest less the earliest.
-The register port domain (``reg_clk``) is reported without a limit.
+The specification limits the insertion delay of the core domain and the
+skew of the core domain and of each shift group. The check therefore applies
+3.0 ns of insertion only to ``core_clk``, and reports the insertion of each
+shift group without a limit. The register port domain (``reg_clk``) is
+reported without a limit.
 
 The check fails when a register clock pin has no clock, when a domain or
 group reaches no register, and when a clock net still drives more than 64
