@@ -181,10 +181,17 @@ equivalence: final
 # project's own checks
 # The sign-off command runs first; the project's own checks then all run (make -k), and the target
 # fails when the command fails or any own check fails.
+SIGNOFF_JOBS ?= 8
+
 signoff: gds views
-	status=0; signoff run signoff/orthoclase_sed.toml --out build/signoff || status=1; \
-	$(MAKE) -k scan-sim reset-xcheck physical-checks || status=1; \
+	status=0; signoff run signoff/orthoclase_sed.toml -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	$(MAKE) -k scan-sim reset-xcheck physical-checks model-check || status=1; \
 	exit $$status
+
+# The release bars on the same layout; every open item fails them
+.PHONY: release
+release: gds views
+	signoff run signoff/orthoclase_sed.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release
 
 # Early sign-off on the placed layout
 early: place
