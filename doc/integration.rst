@@ -7,10 +7,10 @@ cells on an outline of 2445.12 x 1848.42 um. You place it as a macro, feed
 it from the chip's TopMetal2 grid through its TopMetal1 supply taps, and
 time it at chip level with its timing models.
 
-Layout figures are those of run l4-route-16 (commit ``02dcec8``), the routed
-layout that sign-off run l4-signoff-3 judged, unless a table names another
-run. The block is not signed off yet, and every figure marked with run
-l4-route-16 will be brought to the final layout.
+Layout figures are those of run l4-route-18 (commit ``a79d956``), the routed
+layout that sign-off run l4-signoff-4 judged with SIGNOFF PASS, unless a
+table names another run. Open items of the project's own checks are listed
+at the end of this guide.
 
 Outline and placement
 ---------------------
@@ -44,7 +44,7 @@ layout. Signal pins are 0.20 x 0.72 um on Metal2 (north and south) and
 0.72 x 0.20 um on Metal3 (west and east), and reach the die edge. The bits
 of a bus are not in order along the edge.
 
-.. list-table:: Interfaces by edge (run l4-route-16)
+.. list-table:: Interfaces by edge (run l4-route-18)
    :header-rows: 1
 
    * - Edge
@@ -185,7 +185,7 @@ every flop, every clock gate open). A static drop grows in proportion to the
 current, so the fourth column is the third times 1.25, and the last column
 gives what is left of the 2% for the chip.
 
-.. list-table:: Block drop and the share left for the chip (run l4-route-16)
+.. list-table:: Block drop and the share left for the chip (run l4-route-18)
    :header-rows: 1
 
    * - Case
@@ -194,29 +194,31 @@ gives what is left of the 2% for the chip.
      - Drop at 1.25 times, VDD / VSS
      - Left of 2% for the levels above, VDD / VSS
    * - Functional workload
-     - 76.9 mW (64.1 mA)
-     - 0.98% / 0.92%
-     - 1.23% / 1.15%
-     - 0.77% / 0.85% (9.2 / 10.2 mV)
+     - 77.1 mW (64.3 mA)
+     - 0.98% / 0.93%
+     - 1.22% / 1.16%
+     - 0.78% / 0.84% (9.4 / 10.1 mV)
    * - Scan shift
-     - 110.8 mW (92.4 mA)
-     - 1.61% / 1.57%
-     - 2.02% / 1.96%
-     - none / 0.04% (0.5 mV)
+     - 110.8 mW (92.3 mA)
+     - 1.47% / 1.58%
+     - 1.84% / 1.98%
+     - 0.16% / 0.02% (1.9 / 0.3 mV)
 
-Shift has the larger power, so it sets the case. In shift the block alone
-takes all of the 2% on ``VDD`` and leaves almost nothing on ``VSS``, so as
-the layout stands the chip's grid above the taps has no share of the budget
-in scan test. The shift miss stands in the pending list (row ``ir_drop``,
-5 pins around one repair buffer at 1.613%, the rest of the die under 1.6%),
-and the previous layout gave 1.28% and 1.36% in shift. How the 2% is shared
-between the block and the chip is for the chip team to set. Bring the
-block's share to the final run.
+Shift has the larger power, so it sets the case. In shift the block takes
+almost all of the 2%, and leaves the chip's grid above the taps 1.9 mV on
+``VDD`` and 0.3 mV on ``VSS`` in scan test. The worst ``VSS`` drop lies at
+the west edge (x = 6 um, y = 892 um), beside the scanner. Static drop
+follows the current, so a chip whose grid takes more than that share in
+scan test must shift more slowly: at 40 MHz instead of 50 MHz the block's
+own shift drop falls by a fifth. How the 2% is shared between the block and
+the chip is for the chip team to set. The pictures of each rail's drop in
+``runs/`` (``ir_func_VDD.png`` and the other three) show where the drop
+lies.
 
-For the chip's power budget, the workload run gives 75.6 mW of standard-cell
+For the chip's power budget, the workload run gives 75.8 mW of standard-cell
 power and 1.3 mW in the SRAMs at the typical corner, and the idle run
-5.65 mW of standard-cell power with no stream active (run l4-route-16,
-idle power check).
+5.73 mW of standard-cell power with no stream active (run l4-route-18,
+idle power check with the RTL bench's activity).
 
 Clocks
 ------
@@ -263,7 +265,7 @@ The table gives the arrival of the rising edge at the block's registers,
 measured from the edge at the clock pin with propagated clocks on extracted
 wires and without derates. SRAM clock pins are left out.
 
-.. list-table:: Clock arrival at the registers in ns, earliest / mean / latest (skew), run l4-route-16
+.. list-table:: Clock arrival at the registers in ns, earliest / mean / latest (skew), run l4-route-18
    :header-rows: 1
 
    * - Clock, mode
@@ -271,49 +273,47 @@ wires and without derates. SRAM clock pins are left out.
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``core_clk``, func
-     - 2.204 / 2.414 / 2.718 (0.513)
-     - 1.415 / 1.550 / 1.764 (0.349)
-     - 0.964 / 1.055 / 1.221 (0.257)
+     - 2.237 / 2.465 / 2.808 (0.570)
+     - 1.435 / 1.589 / 1.841 (0.405)
+     - 0.976 / 1.086 / 1.285 (0.309)
    * - ``reg_clk``, func
-     - 2.487 / 2.490 / 2.495 (0.007)
-     - 1.634 / 1.638 / 1.642 (0.008)
-     - 1.131 / 1.135 / 1.138 (0.007)
+     - 2.413 / 2.417 / 2.422 (0.008)
+     - 1.564 / 1.568 / 1.571 (0.008)
+     - 1.068 / 1.072 / 1.076 (0.008)
    * - ``test_clk0``, shift
-     - 3.186 / 3.297 / 4.418 (1.232)
-     - 1.921 / 2.019 / 2.695 (0.774)
-     - 1.199 / 1.286 / 1.694 (0.495)
+     - 1.912 / 2.199 / 2.472 (0.560)
+     - 1.217 / 1.428 / 1.627 (0.410)
+     - 0.817 / 0.985 / 1.137 (0.320)
    * - ``test_clk1``, shift
-     - 2.495 / 2.610 / 2.788 (0.293)
-     - 1.598 / 1.664 / 1.775 (0.177)
-     - 1.087 / 1.127 / 1.208 (0.121)
+     - 2.558 / 2.682 / 2.843 (0.285)
+     - 1.651 / 1.725 / 1.852 (0.202)
+     - 1.133 / 1.180 / 1.290 (0.157)
    * - ``test_clk2``, shift
-     - 2.269 / 2.402 / 2.529 (0.260)
-     - 1.443 / 1.519 / 1.599 (0.156)
-     - 0.977 / 1.021 / 1.074 (0.098)
+     - 2.287 / 2.421 / 2.574 (0.287)
+     - 1.456 / 1.532 / 1.631 (0.175)
+     - 0.987 / 1.030 / 1.096 (0.109)
    * - ``test_clk3``, shift
-     - 2.424 / 2.539 / 2.750 (0.326)
-     - 1.542 / 1.628 / 1.779 (0.237)
-     - 1.036 / 1.107 / 1.222 (0.186)
+     - 2.430 / 2.560 / 2.774 (0.344)
+     - 1.562 / 1.643 / 1.792 (0.230)
+     - 1.058 / 1.120 / 1.231 (0.173)
    * - ``test_clk``, capture
-     - 3.186 / 3.517 / 4.418 (1.232)
-     - 1.921 / 2.157 / 2.695 (0.774)
-     - 1.199 / 1.374 / 1.694 (0.495)
+     - 1.912 / 2.453 / 2.836 (0.924)
+     - 1.217 / 1.577 / 1.851 (0.635)
+     - 0.817 / 1.075 / 1.288 (0.471)
 
-The functional and shift rows come from the clock tree check on that
-layout. The capture row was measured once for this guide by the same
-method in capture mode, since the check covers only the functional and
-shift modes. Insertion delay is limited to 3.0 ns in the core domain, and
-skew to 0.7 ns in the core domain and in each shift group. ``test_clk0``
-misses the skew limit at the slow and the typical corner, because the
-register port's registers take that clock late behind a weak port buffer
-and a repair buffer (pending rows ``clock_tree`` and
-``orthoclase_sed:clocks``). The same cause gives the capture row its latest
-arrival. ``reg_clk`` has no limit of its own.
+Every row comes from the clock tree check on that layout, which reports the
+capture clock as well but limits it in nothing. Insertion delay is limited
+to 3.0 ns in the core domain, and skew to 0.7 ns in the core domain and in
+each shift group, and both are met at every corner. In capture the four
+groups' trees meet on ``test_clk0``. Each tree is balanced within its own
+group, and their means differ by up to 0.48 ns, which gives the capture
+row its spread. Sign-off times capture with these arrivals and meets setup
+and hold in it. ``reg_clk`` has no limit of its own.
 
 The SRAM clock pins switch ahead of the registers of their own wrapper, so
-that the macro inputs keep their hold. This lead is 0.70 to 1.29 ns at the
-slow corner, 0.45 to 0.82 ns at the typical and 0.30 to 0.55 ns at the fast,
-over the 15 macro clock pins (run l4-route-16). It is internal to the block
+that the macro inputs keep their hold. This lead is 0.71 to 1.31 ns at the
+slow corner, 0.45 to 0.83 ns at the typical and 0.31 to 0.56 ns at the fast,
+over the 15 macro clock pins (run l4-route-18). It is internal to the block
 and does not change what the chip sees at the pins.
 
 Resets
@@ -359,7 +359,7 @@ the tester's patterns from the final netlist and its chain report
 (``build/flow/scan_chains.rpt``), which names the first and last flop of
 each chain.
 
-.. list-table:: Scan chains (run l4-route-16)
+.. list-table:: Scan chains (run l4-route-18)
    :header-rows: 1
 
    * - Group
@@ -429,7 +429,7 @@ A gate-level shift simulation of the routed netlist shifts random data and
 a walking one through all 16 chains with the four staggered clocks, and a
 proof from the cells' Liberty functions shows that ``scan_en`` alone selects
 every scan input and opens every root clock gate. Both pass on run
-l4-route-16. No test patterns have been generated for the block, so its
+l4-route-18. No test patterns have been generated for the block, so its
 fault coverage is not known.
 
 Memory BIST
@@ -475,8 +475,10 @@ register fields.
      - ``u_error_queue.u_ram.u_macro``
 
 The test names a failing macro, not the failing address or bit. The bench's
-``bist`` run passes on the RTL, and sign-off run l4-signoff-3 ran every bench
-run, ``bist`` among them, on the synthesized and the routed netlists.
+``bist`` run passes on the RTL, and in sign-off run l4-signoff-4 it passed
+on the synthesized and on the routed netlist of run l4-route-18 (gate-level
+items ``synth/test=bist`` and ``final/test=bist``), with every other bench
+run.
 
 Views
 -----
@@ -521,9 +523,9 @@ outside the kit's views. The timing models are written from the functional
 copy without its driving cells, because a driving cell would be counted
 into every arc.
 
-The views of run l4-route-16 were written before the typical corner and the
-standalone mode constraints were added to ``make views``, so they hold the
-slow and fast corners and the functional constraints only.
+The views of run l4-route-18 hold all three corners and the four modes'
+constraints, and ``make model-check`` found each corner's model within
+3.2 ps of flat timing of the routed layout on 92 arcs.
 
 The timing models cover the functional mode only. Time the mbist, shift and
 capture modes of the block flat, with its netlist, the corner's SPEF and the
@@ -538,7 +540,7 @@ repository root after a new layout, naming the run:
 
 .. code-block:: sh
 
-   python3 scripts/integration_tables.py build/flow/final.def signoff/supply_taps.toml --run l4-route-16
+   python3 scripts/integration_tables.py build/flow/final.def signoff/supply_taps.toml --run l4-route-18
 
 The script prints the pin count of each edge and compares the supply taps
 with the sign-off feed points. It exits with status 1 and names the file and
@@ -550,40 +552,35 @@ taps differ from the feed points (seen with one tap moved by 1 um).
 Open items
 ----------
 
-The block is not signed off. The open items stand in ``signoff/pending``
-with their figures, and will be brought to the final run.
+Sign-off run l4-signoff-4 gave SIGNOFF PASS on the layout of run
+l4-route-18. The items below stay open in ``signoff/pending`` from the
+project's own checks and bench runs, with their figures.
 
-.. list-table:: Open items (runs l4-route-16 and l4-signoff-3)
+.. list-table:: Open items (runs l4-route-18 and l4-signoff-4)
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
-   * - Hold in scan capture
-     - -0.012 ns at the slow corner, 2 endpoints in the register port
-     - two register port paths can lose hold in capture at the slow corner
-   * - Port register skew on ``test_clk0``
-     - 1.13 ns in shift and 0.91 ns in capture at the slow corner (limit
-       0.6 ns)
-     - the register port's registers switch up to 1.1 ns after the mean
-       that the budgets count from, so its outputs leave that much later
-   * - Clock tree of shift group 0
-     - skew 1.23 ns at the slow corner and 0.77 ns at the typical (limit
-       0.7 ns), insertion 4.42 ns
-     - the ``test_clk0`` figures in the clock table will change
-   * - Static IR drop in shift
-     - ``VDD`` 1.613% at 5 pins (limit 1.6%)
-     - no share of the IR budget is left for the chip in shift
-   * - Routed setup as the flow reads it
-     - -0.05 ns worst, -0.16 ns in all, on the slow corner's wires
-     - sign-off's own setup check passes in every mode and corner
    * - Global route overflow
-     - 19,478 gcell edges over the adjusted capacity, none short of free
-       tracks
-     - none; the detailed route is clean
-   * - Throughput goal
-     - 2,328 Mb/s against the locked 2,560 Mb/s, written for 32 streams
-     - none; the 16 streams need 1,280 Mb/s
+     - 19,102 gcell edges over the capacity that the layer adjustments
+       leave, none short of free tracks
+     - None, because the detailed route is clean
+   * - Setup on global routes
+     - -0.04 ns before detailed routing; +0.010 ns in the flow's routed
+       reading and +0.083 ns in sign-off
+     - None for this layout. A new placement may move the lanes' paths by
+       about 0.2 ns
+   * - VC-1 escapes take two cycles
+     - 3,222 Mb/s on 16 escape-dense streams, 881 Mb/s on one lane, against
+       1,280 and 320 Mb/s
+     - None at the rated load. The margin is smaller on escape-dense VC-1
+       content
+   * - One-row VC-1 bitplane pictures
+     - bench run ``bitplanes`` fails, 26 record mismatches
+     - A Norm-6 bitplane in a VC-1 picture one macroblock row high is read
+       with the previous plane's skip decisions. The rest of that picture
+       header is then parsed out of step, and false errors are reported
 
 These were not checked at all: metal density and fill, since the sign-off
 command does not check density; scan test patterns and their fault coverage;

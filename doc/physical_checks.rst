@@ -106,8 +106,8 @@ that is neither a buffer nor a delay cell.
 Clock tree
 ----------
 
-Each corner (slow 1.08 V 125 C, typical, fast) and each of the functional
-and shift modes is timed in a session of its own, with propagated clocks and
+Each corner (slow 1.08 V 125 C, typical, fast) and each of the functional,
+shift and capture modes is timed in a session of its own, with propagated clocks and
 without the 5% OCV derates, since the limits are on the tree itself. The
 arrival of the rising edge is measured at the clock pin of every register,
 SRAMs aside, from the edge of the clock at its port. The core domain is
@@ -117,8 +117,9 @@ Insertion delay is the latest arrival and skew the latest less the earliest.
 The specification limits the insertion delay of the core domain and the
 skew of the core domain and of each shift group. The check therefore applies
 3.0 ns of insertion only to ``core_clk``, and reports the insertion of each
-shift group without a limit. The register port domain (``reg_clk``) is
-reported without a limit.
+shift group without a limit. The register port domain (``reg_clk``) and the
+capture clock (``test_clk``, every register on ``test_clk0``) are reported
+without a limit.
 
 The check fails when a register clock pin has no clock, when a domain or
 group reaches no register, and when a clock net still drives more than 64

@@ -150,6 +150,29 @@ other layers gained only 0.04 ns and was taken back. The loop itself is set
 by the RTL (the plan's timing budget gives it about 6.5 ns of logic), so
 the repair can only trim it.
 
+The same endpoint is still the worst on l4-route-18 (+0.010 ns in the
+flow's reading, +0.029 ns on sign-off's parasitics). Laid over the routed
+DEF (``scripts/timing_compare/path_layout.py``), its data part has 39 hops
+and 1,378 um of cell-to-cell distance in a lane that is about 600 um wide.
+It starts at ``u_window.buffer[90]`` at (947, 620) um, runs through three
+inverters of the repair that fan the window bit out, and then makes three
+long hops that take 628 um between them: 173 um west to an ``and2_2`` of the
+table select, 252 um south-east from a repair buffer to an ``and3_2`` at
+(973, 510), and 203 um east from an inverter pair of the repair to an
+``a21oi_2`` at (1228, 571), next to the context registers at x = 1288 um.
+Each long hop crosses the lane's table logic, where each cell is pulled
+toward the window bits and the context registers of many other paths, so
+the placer has no spot for it that is short for this path alone.
+
+The slowest stage is an ``sg13g2_nand4_1`` at (874, 688) that drives 41 fF
+(108 um of Metal4 and Metal5 and its fanout) with a 0.77 ns falling edge,
+0.77 ns of the path's 7.15 ns. The kit has no larger four-input NAND, so
+the repair can only split its load with a buffer, which costs as much as
+it gains, or restructure the gate, which it does not do. Shortening the
+loop further needs this decode built otherwise, in the RTL or by keeping the
+four-input NAND out of synthesis, and either change gives a new placement,
+whose result swings as described below. Neither was tried.
+
 The result still swings with the layout. With the TopMetal1 straps at a
 pitch of 64 um instead of 80 (an IR drop attempt below, which changes the
 rails' via stacks and so the placement) the same flow ended at -0.20 ns in

@@ -5,8 +5,8 @@ The hand-off views of ``orthoclase_sed`` include a Liberty timing model of
 the routed block for each corner (slow, typical, fast), written by
 ``make views`` in a session of its own per corner. Sign-off does not judge
 that model against the layout, so ``make model-check`` does. The figures
-below come from the layout of run l4-route-16 (``final.odb`` of commit
-``02dcec8``), copied to a build folder of its own.
+below come from the layout of run l4-route-18 (``final.odb`` of commit
+``a79d956``).
 
 What is compared
 ----------------
@@ -61,8 +61,12 @@ arcs agree within 0.3 ps. The clock-to-output arcs differ by up to 5 ps,
 because the model's load axis jumps from the pin's own 22.6 fF to 180 fF
 and the output buffer's delay is not linear across it.
 
-Results on l4-route-16
+Results on l4-route-18
 ----------------------
+
+The views were written by ``make views`` on the layout of run l4-route-18
+(commit ``a79d956``), one session a corner, and checked by
+``make model-check`` on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -74,41 +78,44 @@ Results on l4-route-16
      - Result
    * - slow
      - 92
-     - 0.3, 0.3
-     - 4.8 (``scan_out[15]``)
+     - 0.2, 0.3
+     - 3.2 (``scan_out[0]``)
      - pass
    * - typical
      - 92
      - 0.2, 0.3
-     - 2.4 (``rpt_tvalid``)
+     - 2.3 (``scan_out[15]``)
      - pass
    * - fast
      - 92
      - 0.2, 0.3
-     - 1.5 (``rpt_tdata[63]``)
+     - 1.7 (``reg_rdata[0]``)
      - pass
 
 Lines from the slow corner's report (``model_check_slow.rpt``)::
 
    interface port           arc        slew_ns  model_ns   flat_ns  diff_ps
-   stream    in_tdata[0]    setup        0.000   -0.8616   -0.8616      0.0
-   stream    in_tdata[0]    hold         0.000    1.4115    1.4115     -0.0
-   register  reg_req        setup        0.000   -0.5444   -0.5444      0.0
-   report    rpt_tvalid     delay_max    0.000    3.6424    3.6423      0.1
-   report    rpt_tvalid     delay_min    0.000    3.5417    3.5432     -1.5
-   test      scan_out[15]   delay_max    0.000    4.9429    4.9381      4.8
+   stream    in_tdata[0]    setup        0.000   -0.6236   -0.6236     -0.0
+   stream    in_tdata[0]    hold         0.000    1.2938    1.2938     -0.0
+   register  reg_req        setup        0.000   -1.2894   -1.2894     -0.0
+   report    rpt_tvalid     delay_max    0.000    3.8074    3.8068      0.6
+   report    rpt_tvalid     delay_min    0.000    3.7044    3.7054     -1.0
+   test      scan_out[0]    delay_max    0.000    4.0846    4.0814      3.2
    Timing model check passed: 92 arcs within 25 ps
 
-The check was seen to fail on a model of the wrong corner: the fast model
-against flat timing at the slow corner
-(``scripts/model_check.py views/orthoclase_sed_fast.lib
-model_check_slow.csv``) put all 92 arcs over, from 107 ps on the
-``rpt_tready`` setup arc to 2.9 ns on ``scan_out[15]``::
+The check was seen to fail on a model of the wrong corner, on l4-route-16
+and again on l4-route-18: the fast model against flat timing at the slow
+corner (``scripts/model_check.py views/orthoclase_sed_fast.lib
+model_check_slow.csv``) put all 92 arcs over, on l4-route-18 from 101 ps on
+the ``rpt_tready`` setup arc to 2.75 ns on ``scan_out[15]``::
 
-   stream    in_tdata[0]    setup        0.000   -0.5170   -0.8616    344.6  over
-   stream    in_tdata[0]    hold         0.000    0.7299    1.4115   -681.6  over
-   test      scan_out[15]   delay_max    0.150    2.0767    5.0184  -2941.7  over
+   stream    in_tdata[0]    setup        0.000   -0.4441   -0.6236    179.5  over
+   stream    in_tdata[0]    hold         0.000    0.7044    1.2938   -589.4  over
+   test      scan_out[15]   delay_max    0.150    2.1186    4.8692  -2750.6  over
    Timing model check FAILED: 92 of 92 arcs over 25 ps or missing
+
+On l4-route-16 the three corners had agreed within 0.3 ps on the setup and
+hold arcs and within 4.8 ps on the clock-to-output arcs.
 
 What was not checked
 --------------------

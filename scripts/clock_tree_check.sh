@@ -11,7 +11,7 @@ mkdir -p "$out"
 # Load one corner a session, so that no corner's delays leak into another's
 failed=0
 for corner in slow typ fast; do
-  for mode in func shift; do
+  for mode in func shift capture; do
     log=$out/clock_${corner}_$mode.log
     echo "Clock tree in $mode mode at the $corner corner, log in $log"
     status=0
@@ -28,7 +28,7 @@ for corner in slow typ fast; do
 done
 
 if [[ $failed -ne 0 ]]; then
-  echo "Clock tree check FAILED in $failed of 6 sessions"
+  echo "Clock tree check FAILED in $failed of 9 sessions"
   exit 1
 fi
 echo "Clock tree check passed at every corner"

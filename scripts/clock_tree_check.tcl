@@ -14,10 +14,11 @@ set lead_window {1.2 1.3}
 set tree_fanout_limit 64
 
 # The insertion limit is the core domain's. The shift groups are limited in skew only, and their
-# insertion is reported.
-set limited_clocks [dict get {func {core_clk} shift {test_clk0 test_clk1 test_clk2 test_clk3}} $mode]
+# insertion is reported. The capture clock has no limit of its own, and its arrivals are reported for
+# the integration notes.
+set limited_clocks [dict get {func {core_clk} shift {test_clk0 test_clk1 test_clk2 test_clk3} capture {}} $mode]
 set insertion_clocks {core_clk}
-set shown_clocks [dict get {func {core_clk reg_clk} shift {test_clk0 test_clk1 test_clk2 test_clk3}} $mode]
+set shown_clocks [dict get {func {core_clk reg_clk} shift {test_clk0 test_clk1 test_clk2 test_clk3} capture {test_clk}} $mode]
 
 # Time the propagated tree without derates
 # The limits are on the tree itself, so the 5% OCV derates of the constraints are taken off.

@@ -10,7 +10,7 @@ bit per macroblock for each picture on a 64-bit report stream. It is one flat
 hardened block, `orthoclase_sed`, in IHP SG13G2 at 127.5 MHz, with 10 SRAMs
 and about 119,000 cells (1.99 mm2 of standard cells placed and routed).
 
-![Layout of run l4-route-16, drawn from its GDS: FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
+![Layout of run l4-route-18, drawn from its routed DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
 
 ## Status
 
@@ -142,7 +142,7 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make equivalence` | Equivalence of the final routed netlist with the RTL |
 | `make views` | Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner |
 | `make signoff` | Layout to GDS and views, the full sign-off run in every mode, then the project's gate-level and physical checks; fails if the command fails or an own check fails |
-| `make picture` | The layout picture `runs/layout.png` from the GDS |
+| `make picture RUN=NAME` | The layout picture `runs/layout.png` from the routed DEF, with cells coloured by unit, the SRAMs and the clock trunks |
 | `make early` | Early sign-off on the placed DEF |
 
 `build/` holds every result and is rebuilt from the committed files.
