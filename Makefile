@@ -199,6 +199,8 @@ early: place
 
 # Verification
 
+include eco/eco.mk
+
 .PHONY: bench model-test cases signoff-bench ci
 
 bench:
