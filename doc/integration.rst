@@ -7,10 +7,11 @@ cells on an outline of 2445.12 x 1848.42 um. You place it as a macro, feed
 it from the chip's TopMetal2 grid through its TopMetal1 supply taps, and
 time it at chip level with its timing models.
 
-Layout figures are those of run l4-route-18 (commit ``a79d956``), the routed
-layout that sign-off run l4-signoff-4 judged with SIGNOFF PASS, unless a
-table names another run. Open items of the project's own checks are listed
-at the end of this guide.
+This guide describes release 1.0 (commit ``f426254``). Its layout, rebuilt
+from a clean checkout, is identical to that of run l4-route-18, and sign-off
+runs l4-signoff-4 and l4-signoff-5 judged it with SIGNOFF PASS. Layout
+figures are those of l4-route-18 unless a table names another run. Open
+items of the project's own checks are listed at the end of this guide.
 
 Outline and placement
 ---------------------
@@ -475,8 +476,9 @@ register fields.
      - ``u_error_queue.u_ram.u_macro``
 
 The test names a failing macro, not the failing address or bit. The bench's
-``bist`` run passes on the RTL, and in sign-off run l4-signoff-4 it passed
-on the synthesized and on the routed netlist of run l4-route-18 (gate-level
+``bist`` run passes on the RTL, and in sign-off runs l4-signoff-4 and
+l4-signoff-5 it passed on the synthesized and on the routed netlist of the
+release layout (gate-level
 items ``synth/test=bist`` and ``final/test=bist``), with every other bench
 run.
 
@@ -552,8 +554,8 @@ taps differ from the feed points (seen with one tap moved by 1 um).
 Open items
 ----------
 
-Sign-off run l4-signoff-4 gave SIGNOFF PASS on the layout of run
-l4-route-18. The items below stay open in ``signoff/pending`` from the
+Sign-off runs l4-signoff-4 and l4-signoff-5 gave SIGNOFF PASS on the
+layout of release 1.0. The items below stay open in ``signoff/pending`` from the
 project's own checks and bench runs, with their figures.
 
 .. list-table:: Open items (runs l4-route-18 and l4-signoff-4)
