@@ -494,6 +494,39 @@ over capacity in the route check. The
      - 0
      - 1.99
      - `Route closure <route_closure.rst>`_
+   * - l4-route-17
+     - one port buffer for each test clock, hold repair on both corners'
+       wires (commit 9905a37)
+     - GDS; sign-off slack and clocks checks
+     - 0.000 (slow wires); +0.088 (sign-off)
+     - 0
+     - +0.051 (both corners' wires)
+     - 19,102 edges over the adjusted capacity, none short of free tracks
+     - 0
+     - 1.98
+     - `Closure at four lanes <closure_l4.rst>`_
+   * - l4-route-18
+     - supply relief stage on the routed database (commit 45aa831)
+     - GDS, views; full sign-off l4-signoff-4, SIGNOFF PASS
+     - +0.010 (slow wires); +0.083 (sign-off)
+     - 0
+     - +0.051 (both corners' wires); +0.036 (sign-off)
+     - 19,102 edges over the adjusted capacity, none short of free tracks
+     - 0
+     - 1.98
+     - `Closure at four lanes <closure_l4.rst>`_
+   * - l4-route-18, rebuilt
+     - ``make signoff`` from a clean checkout of commit f426254; DEF and
+       netlist identical to l4-route-18
+     - GDS, views; full sign-off l4-signoff-5, SIGNOFF PASS; release bars
+       (l4-release-1)
+     - +0.010 (slow wires); +0.083 (sign-off)
+     - 0
+     - +0.051 (both corners' wires); +0.036 (sign-off)
+     - 19,102 edges over the adjusted capacity, none short of free tracks
+     - 0
+     - 1.98
+     - `Release 1.0 <release_1_0.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

@@ -281,5 +281,7 @@ Not run or not closed
 
 - Zero global route overflow was not reached (above).
 - The flow's result swings by about 0.2 ns with a change of placement.
-- The full sign-off run on l4-route-18 is recorded in runs/signoff.csv only
-  if it finished (see the README's status).
+- The full sign-off run on l4-route-18 (l4-signoff-4) gave SIGNOFF PASS and
+  is recorded in runs/signoff.csv. The same layout, rebuilt by
+  ``make signoff`` from a clean checkout, passed again as l4-signoff-5
+  (`Release 1.0 <release_1_0.rst>`_).
