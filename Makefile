@@ -158,6 +158,13 @@ clock-tree:
 
 physical-checks: idle-power ir-drop hold-area clock-tree
 
+# Idle power with the bench's activity simulated on the routed netlist; the workload run alone takes
+# over an hour, so this stands apart from the physical checks
+PWR_GATE_OUT ?= build/pwr_gate
+.PHONY: idle-power-gate
+idle-power-gate:
+	LAYOUT="$(LAYOUT)" PWR_OUT=$(PWR_GATE_OUT) scripts/idle_power_gate.sh
+
 # The power checks write to PWR_OUT; give it together with BUILD to check a copy of a layout
 PWR_OUT ?= build/pwr
 export PWR_OUT

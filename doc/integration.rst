@@ -219,7 +219,10 @@ lies.
 For the chip's power budget, the workload run gives 75.8 mW of standard-cell
 power and 1.3 mW in the SRAMs at the typical corner, and the idle run
 5.73 mW of standard-cell power with no stream active (run l4-route-18,
-idle power check with the RTL bench's activity).
+idle power check with the RTL bench's activity). Simulated on the routed
+netlist, the same workload draws 65.0 mW of standard-cell power and 1.2 mW
+in the SRAMs, and the idle run 5.73 mW. Use the larger, propagated figure
+for the supply budget, because the simulation counts no glitches.
 
 Clocks
 ------

@@ -94,6 +94,18 @@ subtree. The check fails when fewer than 90% of the flops are paired.
 
 Standard-cell power is the total less the SRAMs, at the typical corner.
 
+The gate-level version (``make idle-power-gate``) runs the same two tests
+on the routed netlist, with the kit's cell models and own models of the
+scan flops and the clock gate, and traces every net of the netlist over the
+same windows. Every pin then takes its activity from the simulation, and
+nothing is propagated by the timer. The check fails when fewer than 90% of
+the pins are annotated. The simulation has no cell delays, so glitches are
+not counted. On the layout of run l4-route-18 it gave 5.73 mW idle against
+64.99 mW at full load (8.82%), with every one of the 504,407 pins
+annotated. The workload draws less than the 75.84 mW of the propagated
+activity, mostly in the combinational logic (17.5 mW against 27.4 mW). A
+whole run takes about three hours, most of it in the traced workload run.
+
 Hold buffer area
 ----------------
 
