@@ -35,48 +35,67 @@ flow had read better than sign-off; the TopMetal1 straps are 20 um wide; tree
 buffers that drive long wires are sized up; and the lane-pair regions have
 equal areas with 9 um more width (`runs/route_closure.rst`).
 
-The flow now also drives each test clock from one strong port buffer kept
-from repair, repairs hold on both corners' wires in the routed repair and the
+The flow also drives each test clock from one strong port buffer kept from
+repair, repairs hold on both corners' wires in the routed repair and the
 capture hold stage, and moves the cells that draw most in scan shift next to
 the TopMetal1 strap pairs in a supply relief stage on the routed database
 (`runs/closure_l4.rst`).
 
-The full sign-off run in all four modes (run l4-signoff-4, commit `a79d956`,
-layout of run l4-route-18, recorded in `runs/signoff.csv`, report lines in
-`runs/signoff_l4_4.txt`) gave **SIGNOFF PASS** with 30 checks passed (frozen,
-levels, faults and record not applicable): setup +0.083 ns and hold
-+0.036 ns at worst over every mode and corner. The project's own checks on
-the same layout pass: scan shift, the reset check, idle power (7.56%), hold
-buffers (0.62%), IR drop in the functional workload and in shift, and the
-clock tree at every corner. The run was made from a clean clone of that
-commit against the layout that make had built from it in this checkout, not
-by `make signoff` from an empty build folder. Open items, each in
-`signoff/pending`: global route overflow, the flow's setup on global routes,
-the two-cycle VC-1 escape, and a failing bench run of the frozen RTL (below).
+**Release 1.0 is commit `f426254`. The sign-off command passes it, and four of the project's own items stay open (below).** From a clean
+clone of that commit with an empty build folder, `make signoff` rebuilt the
+layout (identical to run l4-route-18) and its views, and the sign-off
+command gave **SIGNOFF PASS** with 31 checks passed (run l4-signoff-5;
+frozen, levels and faults not applicable). Setup is +0.083 ns and hold
++0.036 ns at worst over the four modes and the slow and fast corners. The
+project's own checks in the same `make signoff` all pass: scan enable proof
+and scan shift, the four-state reset check, idle power, IR drop, hold-buffer
+area, the clock tree at every corner and the timing model check. The
+command's first run inside `make signoff` was stopped by the machine's
+out-of-memory handler and was run again on the same build
+(`runs/release_1_0.rst`, report lines in `runs/signoff_l4_5.txt`).
 
-Figures come from runs l4-signoff-4 and l4-route-18 (commit `a79d956`) unless
-a row names another run.
+The command's release bars (`make release`, run l4-release-1 on the same
+build) also gave SIGNOFF PASS with 31 checks passed
+(`runs/signoff_release_1_0.txt`). The command does not count the project's
+own pending rows as open, so four items of the project's own checks and
+bench runs stay open in this release, each in `signoff/pending` with its figure:
+
+| Item | Figure | Run |
+| --- | --- | --- |
+| Global route overflow | 19,102 gcell edges over the capacity that the layer adjustments leave, none short of free tracks; the detailed route is clean | l4-route-18 |
+| Setup on global routes | -0.04 ns before detailed routing; +0.010 ns in the flow's routed reading, +0.083 ns in sign-off | l4-route-18 |
+| VC-1 escapes take two cycles | 3,222 Mb/s on 16 escape-dense streams and 881 Mb/s on one lane, against 1,280 and 320 Mb/s | bench run vc1_escapes |
+| One-row VC-1 bitplane pictures | bench run bitplanes fails on the frozen RTL (26 record mismatches); it passes with the patch in `eco/`, whose layout part is not written | bench, `make eco-bench` |
+
+Figures come from runs l4-signoff-5 and l4-route-18 (release commit
+`f426254`, layout identical to that of commit `a79d956`) unless a row names
+another run. The static IR drop of each rail at 1.25 times the measured
+power, drawn from the release layout: [functional VDD](runs/ir_func_VDD.png),
+[functional VSS](runs/ir_func_VSS.png), [shift VDD](runs/ir_shift_VDD.png),
+[shift VSS](runs/ir_shift_VSS.png).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock | 127.5 MHz (7.843 ns), every corner | setup +0.083 ns, hold +0.036 ns at worst over every mode and corner; the flow's own reading +0.010 ns | l4-signoff-4 | met |
-| Port register skew | sign-off clocks check | every clock within its limit; `test_clk0` in shift 0.27 ns (slow) on l4-route-17 against 0.6 ns | l4-signoff-4 | met |
+| Clock | 127.5 MHz (7.843 ns), every corner | setup +0.083 ns, hold +0.036 ns at worst over every mode and corner; the flow's own reading +0.010 ns | l4-signoff-5 | met |
+| Port register skew | sign-off clocks check | every clock within its limit in every mode and corner | l4-signoff-5 | met |
 | Global route | no overflow before detailed routing | no gcell edge short of free tracks; 19,102 edges over the capacity the layer adjustments leave | l4-route-18 | open (pending) |
 | Detailed route | no router violations | 0 after every routed stage | l4-route-18 | met |
-| DRC, LVS, antennas | clean | sign-off drc, lvs and antenna checks pass (density not checked by the command) | l4-signoff-4 | met |
-| Electrical | slew, capacitance, fanout limits | every pin within its limits in every mode; every port buffered | l4-signoff-4 | met |
-| Throughput (`FIGURE es_mbps`) | 1,280 Mb/s for 16 streams (locked goal) | 2,328 Mb/s; escape-dense VC-1 3,222 Mb/s | l4-signoff-4, bench run vc1_escapes | met |
+| DRC, LVS, antennas | clean | sign-off drc, lvs and antenna checks pass (density not checked by the command) | l4-signoff-5 | met |
+| Electrical | slew, capacitance, fanout limits | every pin within its limits in every mode; every port buffered | l4-signoff-5 | met |
+| Throughput (`FIGURE es_mbps`) | 1,280 Mb/s for 16 streams (locked goal) | 2,328 Mb/s; escape-dense VC-1 3,222 Mb/s | l4-signoff-5, bench run vc1_escapes | met |
 | Size | about 100,000 cells | 118,673 cells at `LANES` = 4 | synthesis | LANES chosen by trial synthesis |
-| Die area | at most 4,519,700 um2 | 4,519,600 um2 (2445.12 x 1848.42 um) | l4-signoff-4 | met |
+| Die area | at most 4,519,700 um2 | 4,519,600 um2 (2445.12 x 1848.42 um) | l4-signoff-5 | met |
 | Scan shift simulation | every chain shifts | 16 of 16 chains, 12,229 flops; scan enable proof passes | final netlist, l4-route-18 | met |
 | Four-state reset check | no control output unknown after reset | none unknown | final netlist, l4-route-18 | met |
 | Insertion delay, skew | core 3.0 ns and 0.7 ns; shift groups 0.7 ns | core 2.81 ns, skew 0.57 ns (slow); shift groups skew at most 0.56 ns (group 0, slow) | clock tree check, l4-route-18 | met |
 | Static IR drop | 1.6% per rail at measured power | functional VDD 0.98%, VSS 0.93%; shift VDD 1.47%, VSS 1.58% | IR check, l4-route-18 | met |
-| Idle power | at most 15% of full load | 7.56% | idle power check, l4-route-18 | met |
+| Idle power | at most 15% of full load | 8.82% with the bench's idle and workload runs simulated on the routed netlist (5.73 of 64.99 mW); 7.56% with the RTL bench's activity on the same layout | gate-level idle power check (`make idle-power-gate`), and idle power check in l4-signoff-5's `make signoff`, l4-route-18 | met |
 | Hold-buffer area | under 2% of cell area | 0.62% (962 cells) | hold area check, l4-route-18 | met |
-| Bench runs | all pass | sign-off bench and gate-level runs pass; run bitplanes fails on the frozen RTL | l4-signoff-4, bench | open (pending) |
-| Equivalence, layout netlist against RTL | proven | sign-off rtl and equiv pass (222 of 39,857 compare points by 20,000 random cycles) | l4-signoff-4 | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 95.5% lines, 92.4% branches; 27 of 30, 16 of 20 | l4-signoff-4 | met |
+| Bench runs | all pass | sign-off bench and gate-level runs pass; run bitplanes fails on the frozen RTL and passes with the patch in `eco/` | l4-signoff-5, bench | open (pending) |
+| Memory BIST, routed netlist | passes | gate-level run `final/test=bist` of the sign-off gatesim check passes on the routed netlist, as `synth/test=bist` does on the synthesized one | l4-signoff-5 | met |
+| Timing model | within 25 ps of flat timing | 92 arcs at each corner, largest difference 3.2 ps | model check, l4-route-18 | met |
+| Equivalence, layout netlist against RTL | proven | sign-off rtl and equiv pass (222 of 39,857 compare points by 20,000 random cycles) | l4-signoff-5 | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 95.5% lines, 92.4% branches; 27 of 30, 16 of 20 | l4-signoff-5 | met |
 
 Not done yet, and known weaknesses:
 
@@ -90,12 +109,13 @@ Not done yet, and known weaknesses:
 - The VSS drop in shift (1.58%) has little margin, at the west edge.
 - The bench run `bitplanes` fails on the frozen RTL: a Norm-6 bitplane of a
   picture one macroblock row high takes its skip decisions from the previous
-  plane's mode. The fix is an RTL change, to be made as an ECO.
+  plane's mode. The fix stands as a patch in `eco/`, and every bench run
+  passes on a patched copy (`make eco-bench`). The ECO's layout script and
+  its own sign-off configuration are not written.
 - VC-1 escapes of modes 1 to 3 and nonzero DC differentials take two cycles
   in a lane, so on escape-dense content a lane retires about 0.53 codes a
   cycle. The rate still exceeds the need, at 3,222 Mb/s for 16 streams and
   881 Mb/s for one lane against 1,280 and 320 Mb/s (`runs/vc1_escapes.rst`).
-- Release 1.0 has not been made.
 
 The state channel's mouth had carried 753 nets in 251 um; the state store's
 arbiter, write mux and response register now stand in a block west of the
@@ -141,7 +161,12 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make physical-checks` | IR drop, idle power, hold-buffer area and clock tree checks on the latest layout database |
 | `make equivalence` | Equivalence of the final routed netlist with the RTL |
 | `make views` | Hand-off views: abstract LEF, netlist, SDC, and a timing model and SPEF for each corner |
-| `make signoff` | Layout to GDS and views, the full sign-off run in every mode, then the project's gate-level and physical checks; fails if the command fails or an own check fails |
+| `make signoff` | Layout to GDS and views, the full sign-off run in every mode on eight cores (`SIGNOFF_JOBS`), then the project's gate-level and physical checks and the timing model check; fails if the command fails or an own check fails. It needs about 30 GB of memory, so run nothing large beside it |
+| `make release` | The sign-off command with its release bars, on the layout and views that make built |
+| `make model-check` | The timing model of each corner against flat timing of the routed layout |
+| `make ir-maps RUN=NAME`, `make integration-tables RUN=NAME` | IR drop pictures from the IR check's results, and the pin and supply tap tables of the integration notes |
+| `make idle-power-gate` | Idle power against full load, with the bench's idle and workload runs simulated on the routed netlist (about three hours) |
+| `make eco-bench` | Every bench run and the bitplane run on a copy of the RTL with the patch in `eco/` |
 | `make picture RUN=NAME` | The layout picture `runs/layout.png` from the routed DEF, with cells coloured by unit, the SRAMs and the clock trunks |
 | `make early` | Early sign-off on the placed DEF |
 
