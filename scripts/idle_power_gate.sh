@@ -128,9 +128,14 @@ for test in idle workload; do
       > "$trace/${test}_$edge.log" 2>&1 &
     pids+=($!)
   done
+  failed=0
   for pid in "${pids[@]}"; do
-    wait "$pid" || { echo "a traced run of test=$test failed, logs in $trace/${test}_*.log"; exit 1; }
+    wait "$pid" || failed=1
   done
+  if [[ $failed -ne 0 ]]; then
+    echo "a traced run of test=$test failed, logs in $trace/${test}_*.log"
+    exit 1
+  fi
   echo "  traced in $((SECONDS - step)) s"
   python3 scripts/idle_power_gate.py "$trace/${test}_start.saif" "$trace/${test}_end.saif" "$start_ns" "$end_ns" \
     "$netlist" "$trace/window_$test.saif" || { echo "activity of test=$test cannot be derived"; exit 1; }
