@@ -106,6 +106,14 @@ annotated. The workload draws less than the 75.84 mW of the propagated
 activity, mostly in the combinational logic (17.5 mW against 27.4 mW). A
 whole run takes about three hours, most of it in the traced workload run.
 
+The kit's flop models take their reset through a delayed signal of their
+timing checks, which the simulator leaves undriven, so the scan flops and
+the clock gate use the testbench's own cell models. The check was seen to
+fail on activity from the wrong netlist (0.1% of the pins annotated), on an
+empty trace, on a cut trace and on a traced run that stopped early. Its
+combinational figure is a lower bound, since a zero-delay two-state
+simulation has neither glitches nor unknown values.
+
 Hold buffer area
 ----------------
 
