@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist against the RTL, with scan held off
 # Usage: tools/equivalence.sh NETLIST PENDING [SYNTHESIS_DIR]
+# EQUIVALENCE_DESIGN names the design description whose RTL files are read (default design.json).
 # The RTL is proved against synth.v of SYNTHESIS_DIR (by default the folder of NETLIST) with the stages
 # of that synthesis run, and synth.v against NETLIST with registers paired by name. An undecided end
 # passes only while PENDING lists 'equivalence', and a listed proof fails so that the row is removed.
@@ -31,7 +32,10 @@ libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
       "$platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib")
 for lib in "${libs[@]}"; do [[ -f $lib ]] || { echo "equivalence: $lib not found"; exit 1; }; done
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# The RTL's files come from the design description, design.json unless EQUIVALENCE_DESIGN names another
+design=${EQUIVALENCE_DESIGN:-design.json}
+[[ -f $design ]] || { echo "equivalence: $design not found"; exit 1; }
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 echo "equivalence: writing the reference from ${#sources[@]} RTL files"
 gatesyn ref --top orthoclase_sed $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
