@@ -222,5 +222,6 @@ cases:
 signoff-bench:
 	signoff run signoff/orthoclase_sed.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# Continuous integration: model, bench sign-off, flow at full size, early sign-off and gate-level checks
-ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence
+# Continuous integration: model, bench sign-off, flow at full size, early sign-off, gate-level checks,
+# and the bitplane ECO on the routed layout with its equivalence
+ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence eco-equivalence

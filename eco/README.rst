@@ -45,8 +45,44 @@ fails.
 Layout
 ------
 
-The layout part of the ECO is not written yet. It needs a script that makes
-the change on the routed database of the frozen design, and its own
-sign-off configuration with the same limits, a ``[frozen]`` table and its
-own targets. Until both exist, ``vc1_bitplane_reuse`` stays in the pending
-list of sign-off.
+The change is made on the routed database of the frozen design
+(``build/flow/final.odb``), in two steps that ``make eco-layout`` runs:
+
+1. ``eco/bitplane_edits.py`` reads the routed netlist and writes the edit
+   list. For each lane it adds a tap buffer on each of the four window
+   register bits that the bitplane step reads as ``bits[11:8]``
+   (``u_window.buffer[94:91]``), the decode of ``mode_code`` from the taps,
+   the decode of ``stage == STAGE_MODE`` and one 2:1 select for each bit of
+   ``plane_mode``. It then walks the fan-out of the three bits of the stored
+   mode (``ctx[39:37]``, that is ``ctx.work.header.imode``) up to the
+   registers. In the RTL the stored mode reaches other registers only
+   through the skip decisions, while the mode register itself and the
+   context save to the state store read it as it is, and the patch leaves
+   both. So a gate whose fan-out reaches only other registers takes
+   ``plane_mode`` in place, one that reaches only the mode register or the
+   state store's write data stays, and one that reaches both is copied,
+   the copy reading ``plane_mode``. The scan chain keeps its connections.
+   The script also writes the patched netlist (``edits.v``) for a quick
+   equivalence check.
+2. ``eco/bitplane_layout.tcl`` adds the cells and nets and moves the pins,
+   places the new cells in free sites with every other cell locked, takes
+   the wires off the nets whose pins changed and routes them again
+   (incremental global route, then the detailed router), and repairs
+   setup, hold and the electrical limits on extracted wires as the flow's
+   repair stage does, with the registers and every cell on a clock net
+   locked. It then repairs antennas, fills the rows and writes
+   ``final.def``, ``final.v`` and ``final.odb`` into ``build/eco/layout``.
+   ``make eco-layout`` also streams the GDS and runs the log and detailed
+   route checks on the step.
+
+``make eco-equivalence`` proves the patched RTL against its synthesis
+(``make eco-synth``) and that synthesis against the netlist of the patched
+layout, register by register. ``make eco-checks`` runs the project's own
+gate-level and physical checks on the patched layout. ``make eco-signoff``
+runs the sign-off command with ``signoff/orthoclase_sed_bitplane.toml``:
+the design's limits, modes and budgets, the patched RTL and its synthesis,
+the bitplane bench run, and a ``[frozen]`` table that holds the ports, the
+pin shapes and order, the outline and the clock tree of the start layout.
+
+The runs of the ECO, the attempts that did not stand and the sign-off
+figures are recorded in the run record *Bitplane ECO* in ``runs/``.
