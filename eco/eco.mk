@@ -28,8 +28,9 @@ endef
 
 .PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equivalence eco-checks eco-signoff
 
-# Patched copy of the frozen RTL, and a design description that names it and adds the bitplane run
-# to its bench, so that sign-off runs it on the RTL and on both netlists
+# Patched copy of the frozen RTL, and a design description that names it and has its bench run the
+# bitplane case after the VC-1 error case, in one run, so that sign-off runs it on the RTL and on both
+# netlists (sign-off allows at most 12 bench runs, and the design's bench has 12)
 eco-rtl:
 	@if [ -z "$(ECO_RTL_FILES)" ]; then echo "eco-rtl: RTL is not set; include eco/eco.mk from the Makefile"; exit 1; fi
 	@echo "eco-rtl: copying rtl/ to $(ECO_BUILD)/rtl"
@@ -49,9 +50,9 @@ eco-rtl:
 	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
 		d["files"] = [f.replace("rtl/", sys.argv[1] + "/rtl/", 1) for f in d["files"]]; \
 		d["inc"] = [i.replace("rtl", sys.argv[1] + "/rtl", 1) if i == "rtl" else i for i in d["inc"]]; \
-		d["bench"]["plusargs"].append(sys.argv[2]); \
-		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_BUILD) "$(ECO_EXTRA_RUNS)"
-	@echo "eco-rtl: $(ECO_BUILD)/design.json names the patched RTL and adds the bench run $(ECO_EXTRA_RUNS)"
+		runs = d["bench"]["plusargs"]; at = runs.index("+test=errors_vc1"); runs[at] = "+test=errors_vc1_bitplanes"; \
+		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_BUILD)
+	@echo "eco-rtl: $(ECO_BUILD)/design.json names the patched RTL and runs test=errors_vc1_bitplanes for test=errors_vc1"
 
 eco-bench: eco-rtl
 # Run the bench's default runs and the bitplane run on the copy
@@ -91,8 +92,10 @@ eco-layout: final
 	@echo "eco-layout: constraint report equal to the start's"
 # The flow's own reading of setup on the patched layout is held to a pending row of its own
 	python3 scripts/droute_check.py $(ECO_LAYOUT)/bitplane_drc.rpt $(ECO_LAYOUT)/bitplane.log signoff/pending eco_routed_slack
-# The ECO leaves the scan chains as they were stitched, so the scan check reads the start's stitch report
+# The ECO leaves the scan chains as they were stitched and the power grid with its feed points as they
+# were built, so the scan and IR checks read the start's stitch report and supply taps
 	cp $(BUILD)/scan_chains.rpt $(ECO_LAYOUT)/scan_chains.rpt
+	cp $(BUILD)/supply_taps.toml $(ECO_LAYOUT)/supply_taps.toml
 
 # Equivalence of the patched layout's netlist with the patched RTL, through its synthesis
 eco-equivalence: eco-synth eco-layout
@@ -126,3 +129,8 @@ eco-model-check: eco-views
 # The release bars on the patched layout
 eco-release: eco-rtl eco-synth eco-layout
 	signoff run signoff/orthoclase_sed_bitplane.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_bitplane_release
+
+# Layout picture of the patched layout (make eco-picture RUN=NAME); runs/layout.png is written here
+.PHONY: eco-picture
+eco-picture: eco-layout
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_LAYOUT)/final.def runs/layout.png --run "$(RUN)" $(addprefix --lef ,$(GDS_LEFS))

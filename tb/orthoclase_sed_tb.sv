@@ -1535,6 +1535,12 @@ module orthoclase_sed_tb;
       "tables": run_case("tables", 1'b1, 0, 0);
       "errors_vc1": run_case("errors_vc1", 1'b1, 0, 0);
       "bitplanes": run_case("bitplane_reuse", 1'b1, 0, 0);
+      // Both VC-1 cases in one run, with a reset between them so that each starts from a cleared block
+      "errors_vc1_bitplanes": begin
+        run_case("errors_vc1", 1'b1, 0, 0);
+        initial_reset();
+        run_case("bitplane_reuse", 1'b1, 0, 0);
+      end
       "ordering": run_case("ordering", 1'b1, 0, 0);
       "small": run_case("small", 1'b1, 0, 0);
       "reset_core": test_reset_core();
