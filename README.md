@@ -10,7 +10,7 @@ bit per macroblock for each picture on a 64-bit report stream. It is one flat
 hardened block, `orthoclase_sed`, in IHP SG13G2 at 127.5 MHz, with 10 SRAMs
 and about 119,000 cells (1.99 mm2 of standard cells placed and routed).
 
-![Layout of run l4-route-18, drawn from its routed DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
+![Layout of run eco-3, the release 1.0 layout with the bitplane ECO, drawn from its routed DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
 
 ## Status
 
@@ -152,7 +152,7 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, the bench sign-off check with mutants and coverage, the flow through detailed routing and the repair on the routed database at full size with its checks, early sign-off on the placed design, the scan enable proof and scan shift simulation, the four-state reset check and the equivalence check of the routed netlist |
+| `make ci` | The test command: model tests, the bench sign-off check with mutants and coverage, the flow through detailed routing and the repair on the routed database at full size with its checks, early sign-off on the placed design, the scan enable proof and scan shift simulation, the four-state reset check, the equivalence check of the routed netlist, and the bitplane ECO's layout with its equivalence checks |
 | `make bench` | Every bench run in Verilator and in the four-state simulator |
 | `make model-test` | The reference model's own tests |
 | `make cases` | Regenerates `tests/cases/` from the model |
@@ -167,6 +167,10 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ir-maps RUN=NAME`, `make integration-tables RUN=NAME` | IR drop pictures from the IR check's results, and the pin and supply tap tables of the integration notes |
 | `make idle-power-gate` | Idle power against full load, with the bench's idle and workload runs simulated on the routed netlist (about three hours) |
 | `make eco-bench` | Every bench run and the bitplane run on a copy of the RTL with the patch in `eco/` |
+| `make eco-layout` | The bitplane fix made on the routed layout that `make flow` builds: the edit list, placement of the new cells, the incremental route and the repair, GDS, and the log and routed checks (about 13 minutes after `make flow`) |
+| `make eco-equivalence` | The patched RTL against its synthesis, and that synthesis against the patched layout's netlist |
+| `make eco-signoff`, `make eco-release` | The sign-off command on the patched layout (`signoff/orthoclase_sed_bitplane.toml`), at the sign-off and the release bars; about 30 GB of memory each |
+| `make eco-checks`, `make eco-views`, `make eco-model-check`, `make eco-picture RUN=NAME` | The project's gate-level and physical checks, the hand-off views, the timing model check and the layout picture of the patched layout |
 | `make picture RUN=NAME` | The layout picture `runs/layout.png` from the routed DEF, with cells coloured by unit, the SRAMs and the clock trunks |
 | `make early` | Early sign-off on the placed DEF |
 
