@@ -18,3 +18,22 @@ orthoclase_sed,setup_slack_ns,0.082895
 orthoclase_sed,synth_cells,118673
 orthoclase_sed,timed_endpoints,121547
 orthoclase_sed,wire_length_um,1.05535e+07
+orthoclase_sed_bitplane,bench_busy_end_ns,580476
+orthoclase_sed_bitplane,bench_busy_start_ns,5605
+orthoclase_sed_bitplane,bench_cycles,73289
+orthoclase_sed_bitplane,bench_es_mbps,2328
+orthoclase_sed_bitplane,bench_idle_end_ns,36973
+orthoclase_sed_bitplane,bench_idle_start_ns,5597
+orthoclase_sed_bitplane,cell_area_um2,1.98522e+06
+orthoclase_sed_bitplane,core_area_um2,4.46328e+06
+orthoclase_sed_bitplane,die_area_um2,4.51961e+06
+orthoclase_sed_bitplane,excepted_endpoints,3197
+orthoclase_sed_bitplane,exceptions,25
+orthoclase_sed_bitplane,hold_slack_ns,0.035206
+orthoclase_sed_bitplane,max_delays_ns,27.843
+orthoclase_sed_bitplane,period_ns,7.843
+orthoclase_sed_bitplane,power_mw,80.1701
+orthoclase_sed_bitplane,setup_slack_ns,0.079456
+orthoclase_sed_bitplane,synth_cells,120963
+orthoclase_sed_bitplane,timed_endpoints,121547
+orthoclase_sed_bitplane,wire_length_um,1.05657e+07
