@@ -13,6 +13,21 @@ runs l4-signoff-4 and l4-signoff-5 judged it with SIGNOFF PASS. Layout
 figures are those of l4-route-18 unless a table names another run. Open
 items of the project's own checks are listed at the end of this guide.
 
+Release 1.0 reads a VC-1 bitplane wrongly in a picture one macroblock row
+high (see the open items). The bitplane ECO's layout (run eco-3, built by
+``make eco-layout``) is the same block with that fault fixed: 64 cells are
+added in free sites and the repair after them resizes and moves logic
+cells, while the outline, the pins, the supply taps, the power grid, the
+scan chains, the registers and the clock tree stay as they are, as the
+sign-off frozen check of run eco-signoff-1 confirms. That run passed 31
+checks and failed one, record, since the ECO's configuration had no
+recorded figures yet, so the ECO's layout is not signed off until a full
+run passes. Every table of this guide holds for it: its clock tree check gives the same arrivals to within
+0.01 ns (core_clk at the slow corner 2.237 / 2.465 / 2.805 ns, skew
+0.568 ns), its timing model matches flat timing to within 3.2 ps, and its
+drops are those of l4-route-18 to within 0.04 mV. Take its views from
+``make eco-views``, which writes them into ``build/eco/layout/views/``.
+
 Outline and placement
 ---------------------
 
@@ -582,10 +597,14 @@ project's own checks and bench runs, with their figures.
      - None at the rated load. The margin is smaller on escape-dense VC-1
        content
    * - One-row VC-1 bitplane pictures
-     - bench run ``bitplanes`` fails, 26 record mismatches
+     - bench run ``bitplanes`` fails on release 1.0, 26 record mismatches;
+       it passes on the RTL and both netlists of the bitplane ECO (run
+       eco-signoff-1, which failed only its record check, so the ECO's
+       layout is not signed off yet)
      - A Norm-6 bitplane in a VC-1 picture one macroblock row high is read
        with the previous plane's skip decisions. The rest of that picture
-       header is then parsed out of step, and false errors are reported
+       header is then parsed out of step, and false errors are reported.
+       Use the ECO's layout once a full sign-off run passes it
 
 These were not checked at all: metal density and fill, since the sign-off
 command does not check density; scan test patterns and their fault coverage;

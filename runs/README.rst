@@ -527,6 +527,50 @@ over capacity in the route check. The
      - 0
      - 1.98
      - `Release 1.0 <release_1_0.rst>`_
+   * - eco-1
+     - bitplane ECO on the release 1.0 layout, no tap buffers, every start
+       cell free in the repair
+     - GDS
+     - -0.004 (slow wires)
+     - -0.01
+     - +0.051 (both corners' wires)
+     - not run (incremental route)
+     - 0
+     - 1.98
+     - `Bitplane ECO <eco_bitplane.rst>`_; 1,453 start cells moved, clock
+       buffers among them
+   * - eco-2
+     - as eco-1, every start cell locked through the repair
+     - GDS
+     - -0.10 (slow wires)
+     - about -9.6 (the repair's last reading)
+     - +0.051 (both corners' wires)
+     - not run (incremental route)
+     - 0
+     - 1.98
+     - `Bitplane ECO <eco_bitplane.rst>`_
+   * - eco-3
+     - tap buffers on the window bits; registers and clock cells locked
+       through the repair (``make eco-layout``)
+     - GDS, views; sign-off eco-q1 (slack, frozen, equiv); full sign-off
+       eco-signoff-1, SIGNOFF FAIL on record alone (no recorded figures)
+     - -0.010 (slow wires); +0.080 (sign-off)
+     - -0.02
+     - +0.051 (both corners' wires); +0.035 (sign-off)
+     - not run (incremental route)
+     - 0
+     - 1.98
+     - `Bitplane ECO <eco_bitplane.rst>`_
+   * - eco-4
+     - as eco-3, the repair aiming at 0.03 ns in hand
+     - GDS
+     - -0.03 (slow wires)
+     - -0.09
+     - +0.051 (both corners' wires)
+     - not run (incremental route)
+     - 0
+     - 1.98
+     - `Bitplane ECO <eco_bitplane.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

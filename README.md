@@ -58,19 +58,50 @@ The command's release bars (`make release`, run l4-release-1 on the same
 build) also gave SIGNOFF PASS with 31 checks passed
 (`runs/signoff_release_1_0.txt`). The command does not count the project's
 own pending rows as open, so four items of the project's own checks and
-bench runs stay open in this release, each in `signoff/pending` with its figure:
+bench runs stay open in this release, and a fifth on the bitplane ECO below,
+each in `signoff/pending` with its figure:
 
 | Item | Figure | Run |
 | --- | --- | --- |
 | Global route overflow | 19,102 gcell edges over the capacity that the layer adjustments leave, none short of free tracks; the detailed route is clean | l4-route-18 |
 | Setup on global routes | -0.04 ns before detailed routing; +0.010 ns in the flow's routed reading, +0.083 ns in sign-off | l4-route-18 |
 | VC-1 escapes take two cycles | 3,222 Mb/s on 16 escape-dense streams and 881 Mb/s on one lane, against 1,280 and 320 Mb/s | bench run vc1_escapes |
-| One-row VC-1 bitplane pictures | bench run bitplanes fails on the frozen RTL (26 record mismatches); it passes with the patch in `eco/`, whose layout part is not written | bench, `make eco-bench` |
+| One-row VC-1 bitplane pictures | bench run bitplanes fails on the frozen RTL and on release 1.0 (26 record mismatches); passes on the RTL and both netlists of the bitplane ECO, whose sign-off failed only its record check (no recorded figures) | bench, eco-signoff-1 |
+| Setup in the flow's reading of the ECO's layout | -0.010 ns at four endpoints of lane 1's code-length loop; sign-off reads +0.080 ns on the same layout | eco-3, eco-signoff-1 |
+
+**Bitplane ECO, not yet signed off.** The fault of the bitplane run is
+fixed on the routed layout of release 1.0 itself, as an ECO (`make
+eco-layout`, run eco-3, `runs/eco_bitplane.rst`): 64 cells in free sites and
+a repair that resizes and moves logic cells, with the outline, pins, supply
+taps, power grid, scan chains, registers and clock tree kept. The ECO's
+netlist is proved equal to the patched RTL (`make eco-equivalence`). From a
+clean build folder at commit `d4e14fd` (later commits change documents,
+pictures and the record file only), `make flow`, `make eco-layout` and
+`make eco-signoff` rebuilt it (DEF identical to eco-3's), and the sign-off
+command on `signoff/orthoclase_sed_bitplane.toml` gave **SIGNOFF FAIL** with
+31 checks passed and one failed, record (run eco-signoff-1,
+`runs/signoff_eco_1.txt`): the new configuration had no recorded figures in
+`runs/signoff.csv`. Every other check passed: the frozen check holds the
+start's ports, pins, pin order, outline and clock tree, every bench run
+passes on the patched RTL and the bitplane run on both of its netlists, and
+setup is +0.080 ns and hold +0.035 ns at worst over every mode and corner.
+A second run on the same build, eco-record-1, ran the checks
+that make the recorded figures with `--record` and wrote the ECO's 19
+figures into `runs/signoff.csv`, equal to those of eco-signoff-1; a full run
+that compares them, and so can give SIGNOFF PASS, was not made in this
+session. The project's own checks pass on the same layout (`make
+eco-checks`, `make eco-model-check`): scan shift, the reset check, idle
+power 7.54%, IR drop (shift VSS 1.582%), hold-buffer area 0.621%, the clock
+tree (core_clk 2.805 ns, skew 0.568 ns) and the timing model (3.2 ps). The
+ECO's release bars were not run. Release 1.0 stays the frozen design's
+layout; the ECO's layout is the one to take for a chip that must read
+one-row VC-1 bitplane pictures, once a full run gives SIGNOFF PASS.
 
 Figures come from runs l4-signoff-5 and l4-route-18 (release commit
 `f426254`, layout identical to that of commit `a79d956`) unless a row names
 another run. The static IR drop of each rail at 1.25 times the measured
-power, drawn from the release layout: [functional VDD](runs/ir_func_VDD.png),
+power, drawn from the bitplane ECO's layout (run eco-3; the release layout's
+drops differ by at most 0.04 mV at measured power): [functional VDD](runs/ir_func_VDD.png),
 [functional VSS](runs/ir_func_VSS.png), [shift VDD](runs/ir_shift_VDD.png),
 [shift VSS](runs/ir_shift_VSS.png).
 
@@ -91,7 +122,7 @@ power, drawn from the release layout: [functional VDD](runs/ir_func_VDD.png),
 | Static IR drop | 1.6% per rail at measured power | functional VDD 0.98%, VSS 0.93%; shift VDD 1.47%, VSS 1.58% | IR check, l4-route-18 | met |
 | Idle power | at most 15% of full load | 8.82% with the bench's idle and workload runs simulated on the routed netlist (5.73 of 64.99 mW); 7.56% with the RTL bench's activity on the same layout | gate-level idle power check (`make idle-power-gate`), and idle power check in l4-signoff-5's `make signoff`, l4-route-18 | met |
 | Hold-buffer area | under 2% of cell area | 0.62% (962 cells) | hold area check, l4-route-18 | met |
-| Bench runs | all pass | sign-off bench and gate-level runs pass; run bitplanes fails on the frozen RTL and passes with the patch in `eco/` | l4-signoff-5, bench | open (pending) |
+| Bench runs | all pass | sign-off bench and gate-level runs pass; run bitplanes fails on the frozen RTL and release 1.0, and passes on the RTL and both netlists of the bitplane ECO | l4-signoff-5, eco-signoff-1 | open (pending): fixed on the ECO's layout, not yet signed off |
 | Memory BIST, routed netlist | passes | gate-level run `final/test=bist` of the sign-off gatesim check passes on the routed netlist, as `synth/test=bist` does on the synthesized one | l4-signoff-5 | met |
 | Timing model | within 25 ps of flat timing | 92 arcs at each corner, largest difference 3.2 ps | model check, l4-route-18 | met |
 | Equivalence, layout netlist against RTL | proven | sign-off rtl and equiv pass (222 of 39,857 compare points by 20,000 random cycles) | l4-signoff-5 | met |
@@ -107,11 +138,13 @@ Not done yet, and known weaknesses:
 - The flow's extraction reads the data paths about 1.3% slower than
   sign-off's (about 0.06 ns), kept as margin.
 - The VSS drop in shift (1.58%) has little margin, at the west edge.
-- The bench run `bitplanes` fails on the frozen RTL: a Norm-6 bitplane of a
-  picture one macroblock row high takes its skip decisions from the previous
-  plane's mode. The fix stands as a patch in `eco/`, and every bench run
-  passes on a patched copy (`make eco-bench`). The ECO's layout script and
-  its own sign-off configuration are not written.
+- The bench run `bitplanes` fails on the frozen RTL and on release 1.0: a
+  Norm-6 bitplane of a picture one macroblock row high takes its skip
+  decisions from the previous plane's mode. The bitplane ECO fixes it on the
+  routed layout; its sign-off run eco-signoff-1 failed only the record check,
+  and a full run with the recorded figures is still to be made. The flow's own timing reads
+  -0.010 ns of setup on the ECO's layout where sign-off reads +0.080 ns
+  (pending row `eco_routed_slack`).
 - VC-1 escapes of modes 1 to 3 and nonzero DC differentials take two cycles
   in a lane, so on escape-dense content a lane retires about 0.53 codes a
   cycle. The rate still exceeds the need, at 3,222 Mb/s for 16 streams and
