@@ -15,7 +15,8 @@ and about 119,000 cells (1.99 mm2 of standard cells placed and routed).
 ## Status
 
 The RTL, its specification, the reference model and the testbench are
-complete at full size, and every bench run passes. **RTL freeze** is
+complete at full size, and every bench run passes on it but one, the
+bitplane run (below). **RTL freeze** is
 declared at commit `028a29f` (the last change to `rtl/`): measured
 standard-cell area 1.74 mm2 synthesized with scan flops and 1.88 mm2 at the
 first placement (61.6% utilization), on an outline of 2445.12 x 1848.42 um
