@@ -206,8 +206,6 @@ early: place
 
 # Verification
 
-include eco/eco.mk
-
 .PHONY: bench model-test cases signoff-bench ci
 
 bench:
@@ -222,6 +220,6 @@ cases:
 signoff-bench:
 	signoff run signoff/orthoclase_sed.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# Continuous integration: model, bench sign-off, flow at full size, early sign-off, gate-level checks,
-# and the bitplane ECO on the routed layout with its equivalence
-ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence eco-equivalence
+# Continuous integration: model, bench sign-off, flow at full size, early sign-off, gate-level checks
+# and equivalence
+ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence

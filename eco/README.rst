@@ -1,6 +1,11 @@
 Bitplane ECO
 ============
 
+The files here are outside the build and continuous integration. The RTL
+now holds the change (``rtl/vc1_bitplane.sv``), and the layout is built from
+it by the flow. The ECO's targets run at commit 2f1f194, whose Makefile
+includes ``eco/eco.mk``; check out that commit to run them.
+
 The bitplane step of the VC-1 engine (``vc1_bitplane``) takes from a plane's
 mode the number of columns and rows that are coded with skip flags (every
 one in Colskip and Rowskip, those left beside the tiles in Norm-6 and
