@@ -50,7 +50,8 @@ module vc1_bitplane (
   logic [7:0]  skip_columns;
   logic [7:0]  skip_rows;
   logic [7:0]  row_width;
-  logic [2:0]  plane_mode;
+  logic [7:0]  six_skip_columns;
+  logic        six_skip_rows;
   logic        six_mode;
 
   assign width_third = width / 8'd3;
@@ -60,24 +61,24 @@ module vc1_bitplane (
   assign two_by_three = (height_mod3 == 2'd0) && (width_mod3 != 2'd0);
   assign tiles_across = two_by_three ? {1'b0, width[7:1]} : width_third;
   assign tile_rows = two_by_three ? height_third : {1'b0, height[7:1]};
-  assign six_mode = (plane_mode == IMODE_NORM6) || (plane_mode == IMODE_DIFF6);
+  assign six_mode = (imode == IMODE_NORM6) || (imode == IMODE_DIFF6);
+  assign six_skip_columns = two_by_three ? {7'd0, width[0]} : {6'd0, width_mod3};
+  assign six_skip_rows = !two_by_three && height[0];
 
   always_comb begin
-    if (plane_mode == IMODE_COLSKIP) begin
+    if (imode == IMODE_COLSKIP) begin
       skip_columns = width;
-    end else if (two_by_three) begin
-      skip_columns = {7'd0, width[0]};
     end else begin
-      skip_columns = {6'd0, width_mod3};
+      skip_columns = six_skip_columns;
     end
   end
 
   always_comb begin
-    if (plane_mode == IMODE_ROWSKIP) begin
+    if (imode == IMODE_ROWSKIP) begin
       skip_rows = height;
       row_width = width;
     end else begin
-      skip_rows = {7'd0, !two_by_three && height[0]};
+      skip_rows = {7'd0, six_skip_rows};
       row_width = width - {6'd0, width_mod3};
     end
   end
@@ -124,10 +125,6 @@ module vc1_bitplane (
     endcase
   end
 
-  // Take the plane mode from the code being read in its mode cycle, because a Norm-6 or Diff-6 plane
-  // without tile rows already decides its skip groups in that cycle
-  assign plane_mode = (stage == STAGE_MODE) ? mode_code : imode;
-
   vc1_norm6_table u_norm6 (
     .bits   (bits),
     .hit    (norm6_hit),
@@ -169,10 +166,23 @@ module vc1_bitplane (
               next_stage = STAGE_PAIR;
             end
           end
+
+          // Decide the skip groups of a plane without tiles here, because imode still holds the
+          // previous plane's mode in this cycle, and the geometry alone keeps the mode decode off
+          // the path
           IMODE_NORM6, IMODE_DIFF6: begin
-            next_stage = STAGE_TILE;
-            next_col = tiles_across;
             next_count = tile_rows;
+            if (tile_rows != 8'd0 && tiles_across != 8'd0) begin
+              next_stage = STAGE_TILE;
+              next_col = tiles_across;
+            end else if (six_skip_columns != 8'd0) begin
+              next_stage = STAGE_COLUMN_FLAG;
+              next_col = six_skip_columns;
+            end else begin
+              next_stage = STAGE_ROW_FLAG;
+              next_col = 8'd0;
+              next_count = {7'd0, six_skip_rows};
+            end
           end
           IMODE_ROWSKIP: begin
             next_stage = STAGE_ROW_FLAG;
@@ -181,6 +191,7 @@ module vc1_bitplane (
           default: begin
             next_stage = STAGE_COLUMN_FLAG;
             next_col = width;
+            done = (width == 8'd0);
           end
         endcase
       end
