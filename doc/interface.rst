@@ -434,7 +434,8 @@ Registers
      - ``SEG_TOTAL``
      - RO, write clears
      - 0
-     - Segments written to the slice FIFOs
+     - Segments written to the slice FIFOs, empty ones included (see
+       *Units and their interfaces*, section Slice FIFO)
    * - ``0x02C``
      - ``DROP_TOTAL``
      - RO, write clears

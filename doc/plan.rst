@@ -27,7 +27,14 @@ Bytes enter on the west edge and records leave on the east edge.
    stream finds codes that straddle beats and chunks, and is cleared at a
    discontinuity. In VC-1 streams it removes emulation prevention bytes. It
    cuts the input into segments of one stream, each ending at a chunk
-   boundary, before a start code, or at 256 bytes.
+   boundary, before a start code, or at 256 bytes. The limit counts payload
+   bytes, without the four start code bytes and, in VC-1 streams, after the
+   emulation prevention bytes are removed. Up to two zero bytes at the end of
+   a chunk are held back as a possible start code prefix and go into the
+   stream's next segment, where they count toward its 256 bytes. When the
+   stream's last segment left its unit open, or the chunk carries a
+   discontinuity, and the chunk begins with a start code (or completes one
+   with the held zeros), an empty segment is written first.
 2. The dispatcher keeps, for every stream, the lane it is bound to and its
    count of outstanding segments. A stream with outstanding segments stays on
    its lane, so that its segments are parsed in order. An idle stream goes to

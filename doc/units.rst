@@ -120,8 +120,15 @@ payload. ``unit_end`` says that the next byte of the stream is a start code. It 
 set when a start code follows the segment in the same chunk, or when the
 chunk ends with a complete ``00 00 01``. A chunk that ends with ``00`` or
 ``00 00`` keeps those bytes in the stream's history, and its segment has
-``unit_end`` clear. When the next chunk completes a start code, an empty
-segment with ``unit_end`` set is written before the new unit. A cut at 256
+``unit_end`` clear. When the next chunk does not complete a start code with
+them, they are the first bytes of the stream's next segment and count
+toward its 256 bytes. Whenever the stream's last segment left its unit open
+(``unit_end`` clear), or the chunk carries a discontinuity, and the chunk
+begins with a start code (or completes one with the held zeros), an empty
+segment with ``unit_end`` set is written before the new unit. For example, after a chunk that ended in
+non-zero bytes, a chunk of ``00 00 01 B2`` and 252 bytes without a start
+code adds 2 to ``SEG_TOTAL``, and after a chunk that ended in ``00``, a
+chunk of 256 non-zero bytes also adds 2. A cut at 256
 bytes leaves ``unit_end`` clear. The byte after ``00 00 01`` is always the start
 code value, so ``00 00 01 00 00 01`` holds one start code.
 ``discontinuity`` copies ``in_tuser`` of the chunk that began this segment.
