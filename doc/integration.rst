@@ -353,8 +353,9 @@ needs no order between them.
    * - ``core_rst_n``
      - ``core_clk``
      - 4 ``core_clk`` cycles (31.4 ns)
-     - ``in_tready`` stays low for 16 more ``core_clk`` cycles, and every
-       stream must be configured again
+     - the first beat is taken at the 19th rising edge of ``core_clk``
+       (interface specification, section Resets), and every stream must be
+       configured again
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 ``reg_clk`` cycles (160 ns)

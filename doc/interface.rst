@@ -182,7 +182,8 @@ counted in ``DROP_TOTAL``.
 
 ``in_tready`` is low:
 
-- while ``core_rst_n`` is low and for 16 ``core_clk`` cycles after it rises,
+- while ``core_rst_n`` is low and after it rises until the first beat can
+  be taken (section Resets),
 - while memory BIST runs (from the accepted start until ``BIST.done``),
 - while the slice FIFO of the lane that the next segment goes to cannot take
   it, and while the FIFO write port is still busy with the previous beat.
@@ -369,9 +370,10 @@ while the port is idle. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be held
 until ``reg_ack`` has been seen high. ``reg_ack`` is high for exactly one cycle,
 and ``reg_rdata`` holds the read data in that cycle (0 for a write). The
 requester then drops ``reg_req``. The port takes no new transfer until it has
-seen ``reg_req`` low for one cycle. ``reg_ack`` rises in the fifth ``reg_clk`` cycle after the edge that first
-samples ``reg_req`` high, or up to the ninth when the core side is still
-finishing the previous transfer, while the core runs.
+seen ``reg_req`` low for one cycle. ``reg_ack`` is first seen high at the
+fifth rising edge of ``reg_clk`` after the edge that first samples
+``reg_req`` high, or up to the ninth while the core side finishes the
+previous transfer, while the core runs.
 
 A read of an unmapped address returns 0, and a write to one is ignored. Both
 are acknowledged.
@@ -396,8 +398,10 @@ Registers
      - ``STATUS``
      - RO
      - ``0x1``
-     - Bit 0 idle (no byte held anywhere between input and report port), bit
-       1 BIST active
+     - Bit 0 idle: no byte is held anywhere between input and report port.
+       The up to two zero bytes that the scanner keeps at the end of a
+       stream's last chunk, as a possible start code prefix, do not count,
+       and a disable of the stream drops them. Bit 1 BIST active.
    * - ``0x008``
      - ``BIST``
      - RW
@@ -468,10 +472,12 @@ keeps the old standard, so a running stream never changes standard.
 
 Disabling a stream drops its later beats at the input. Segments already
 accepted are parsed to their end, and the open picture is then closed with
-*end not seen*. Software must wait until ``STATUS`` bit 0 (idle) is set before
-it enables the stream again. An enable that comes earlier can be followed by
-the late state write of an old segment, and the stream's first units are
-then parsed from that state.
+*end not seen*. A slice whose unit has not ended by this close clears
+nothing more, and a VC-1 slice still waiting for its end row has no end row
+resolved, so its rows stay damaged. Software must wait until ``STATUS`` bit
+0 (idle) is set before it enables the stream again. An enable that comes
+earlier can be followed by the late state write of an old segment, and the
+stream's first units are then parsed from that state.
 
 Stream timeout
 ~~~~~~~~~~~~~~
@@ -480,7 +486,8 @@ When ``TIMEOUT`` is not 0, a stream with an open picture and no segment in any
 lane, whose last segment was accepted ``TIMEOUT x 1024`` or more cycles ago, has
 its picture closed with *end not seen*. The time is counted in steps of 1,024
 cycles, so a close comes between ``(TIMEOUT - 1) x 1024`` and ``TIMEOUT x 1024``
-cycles after the last segment.
+cycles after the last segment. At this close, slices are treated as at a
+disable.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -528,8 +535,10 @@ from being read.
 
 A core reset alone:
 
-- ``in_tready`` is low from the assertion until 16 cycles after the release.
-  A beat offered meanwhile is not taken.
+- ``in_tready`` is low from the assertion. The first beat is taken at the
+  19th rising edge of ``core_clk`` after ``core_rst_n`` rises (two edges in
+  the reset synchronizer, then 16 cycles of startup), and a release close
+  to an edge can add one cycle. A beat offered earlier is not taken.
 - ``rpt_tvalid`` falls at the assertion, so a record can be cut short. The
   first record after the release starts with a header beat.
 - A register transfer in progress waits. It is carried out after the core
