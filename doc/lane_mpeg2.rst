@@ -199,6 +199,11 @@ effect, so a sequence header or extension cut by a discontinuity leaves the
 sequence not valid, and a picture waiting for its coding extension is
 rejected. The rest of the unit is skipped until the next start code.
 
+A stream disable or timeout closes the picture outside the engine
+(interface specification, sections Stream configuration and Stream
+timeout). A slice that has not ended by then has sent no ``MAP_CLEAR``, so
+the close clears nothing of it.
+
 Error records
 -------------
 
@@ -282,7 +287,7 @@ Header fields
      - 0
      - QUANT
    * - Sequence extension not after a sequence header, picture coding
-       extension not after a picture header
+       extension not after a picture header and outside a rejected picture
      -
      - UNEXPECTED
 
@@ -483,6 +488,62 @@ engine on the bits that it kept, as if the unit ended there, and then starts
 the new unit. A discontinuity drops the kept bits instead. The lane stores
 the context only after the engine has taken no step for two cycles and its
 queues are empty, so that every event has reached the context.
+
+Lookahead
+~~~~~~~~~
+
+The engine reads an element only when the bits that it waits for are in
+the 32-bit window, or when the unit ends within the window. A parse state
+that reads bits waits for 1 to 32 of them. At a segment end that is not the
+end of the unit, the engine therefore stops before the first element whose
+lookahead reaches past the segment. If a discontinuity follows, that element and
+everything after it are lost, so a model must apply the same lookahead to
+tell which macroblocks a cut slice finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Bits waited for
+   * - Fixed-length fields and groups
+     - Their length
+   * - ``intra_slice_flag`` or ``extra_bit_slice``, with the 8 bits that
+       follow a 1
+     - 9
+   * - ``macroblock_address_increment`` or ``macroblock_escape``, and the
+       end of the slice
+     - 23
+   * - ``macroblock_type``
+     - 6
+   * - ``motion_code``
+     - 11
+   * - ``dmvector``
+     - 2
+   * - ``coded_block_pattern_420``
+     - 9
+   * - ``dct_dc_size_luminance``, ``dct_dc_size_chrominance``
+     - 10
+   * - DCT coefficient or ``end_of_block``, escape included
+     - 24
+   * - Zero stuffing after a header or the last macroblock
+     - 1
+
+The groups read as one element are: ``horizontal_size_value`` to
+``frame_rate_code`` (32), ``bit_rate_value`` to
+``load_intra_quantiser_matrix`` (31), each four quantiser matrix entries
+(32), ``profile_and_level_indication`` to the marker bit of the sequence
+extension (28), ``vbv_buffer_size_extension`` to ``frame_rate_extension_d``
+(16), ``video_format`` with ``colour_description`` (4), the three colour
+fields (24), ``display_horizontal_size`` to ``display_vertical_size`` (29),
+the group of pictures header (27), ``temporal_reference`` to ``vbv_delay``
+(29), the vector fields of the picture header with the first
+``extra_bit_picture`` (1, 5 or 9 in I, P and B pictures), each
+``extra_information_picture`` with the next ``extra_bit_picture`` (9),
+``f_code`` to ``composite_display_flag`` (30), the composite display fields
+(20), ``slice_vertical_position_extension`` with ``quantiser_scale_code``
+(8), and the ``frame_motion_type`` or ``field_motion_type``, ``dct_type``
+and ``quantiser_scale_code`` of a macroblock, as far as they are present (1
+to 8). Every other field is an element of its own.
 
 Timing
 ------

@@ -437,9 +437,9 @@ Pictures and map regions
 
 A frame start code with a sequence that is not valid gives NO_SEQUENCE, and
 one with a valid sequence and no valid entry point gives UNEXPECTED. Either
-way the picture is rejected: its slices and its field are skipped without
-records, and no map region is opened. In the oversize state the picture is
-rejected without a record.
+way the picture is rejected: its slices are skipped without records, its
+field start code gives UNEXPECTED, and no map region is opened. In the
+oversize state the picture is rejected without a record.
 
 Otherwise a region is opened with ``MAP_OPEN`` (``first`` = ``W``,
 ``last`` = ``H``) as soon as the picture's frame coding mode is known, that
@@ -579,7 +579,10 @@ type. It is then cleared again by each of these:
   motion vector mode.
 - A ``SKIPMB`` plane, or in a B picture a ``DIRECTMB`` plane, that is not
   raw.
-- A fault, cut or discontinuity in that header before its end.
+- A fault, cut or discontinuity in that header before its end. In a
+  repeated header this applies once its ``PTYPE`` has been taken over. A
+  fault at an ``FCM`` that differs from the picture's, or at a skipped
+  ``PTYPE``, leaves the picture's values, ``mb_layer`` included.
 
 An accepted field start code clears it. The picture fields that the layer uses are
 taken as the header gives them, with these values when they are absent:
@@ -775,6 +778,12 @@ Nothing is cleared when ``E`` is below the first row to clear. A slice with
 a fault, and a slice cut short, clear only what they finished in the first
 row.
 
+A stream disable or timeout closes the picture outside the engine
+(interface specification, sections Stream configuration and Stream
+timeout). A slice whose unit has not ended by then clears nothing more, and
+a slice still waiting for its end row has no end row resolved, so its rows
+stay damaged.
+
 Faults and cuts
 ---------------
 
@@ -806,7 +815,9 @@ would carry. In the skipped rest of a slice that address is ``A x W + x``,
 with ``x`` equal to ``W`` after a parsed first row and 0 otherwise, and
 after the end of a header it is ``0x1FFF``. The rest of the unit is
 skipped, so a slice with an emulation fault does not arrive whole, while a
-header already read to its end keeps its effect.
+header already read to its end keeps its effect. A user data unit is not
+skipped in this sense. An emulation fault in it gives EMULATION with address
+``0x1FFF``, in its first segment as in later ones.
 
 A discontinuity ends the unit in progress without a record. A slice in
 progress clears what it finished, a slice that arrived whole has its end row
