@@ -36,7 +36,7 @@ class Mpeg2Engine(EngineBase):
         self.chroma_format = 1
         self.tall = False
         self.picture_state = "none"
-        self.map_pending = False
+        self.height_pending = False
         self.slice_parsed = False
         self.picture = {}
         self.last_row = 0
@@ -69,8 +69,7 @@ class Mpeg2Engine(EngineBase):
         if self.picture_state == "expect":
             self.picture_state = "rejected"
         self.extension_expected = False
-        if self.map_pending:
-            self.open_map(self.mb_height)
+        self.height_pending = False
         self.maps.flag(FLAG_DISCONTINUITY)
 
     # First step
@@ -93,8 +92,8 @@ class Mpeg2Engine(EngineBase):
         if self.picture_state == "expect" and not coding_extension_next:
             self.error(ERROR_CODES["NO_EXTENSION"])
             self.picture_state = "rejected"
-        if self.map_pending and not coding_extension_next:
-            self.open_map(self.mb_height)
+        if not coding_extension_next:
+            self.height_pending = False
         reserved = code in (0xB0, 0xB1, 0xB6) or code >= 0xB9
         closing = code in (PICTURE, SEQUENCE_HEADER, GROUP, SEQUENCE_END,
                            SEQUENCE_ERROR) or reserved
@@ -105,10 +104,6 @@ class Mpeg2Engine(EngineBase):
                 self.maps.close(0)
             self.picture_state = "none"
             self.slice_parsed = False
-
-    def open_map(self, height):
-        self.map_pending = False
-        self.maps.open(self.mb_width, height)
 
     # Second step
 
@@ -282,8 +277,11 @@ class Mpeg2Engine(EngineBase):
         if not self.sequence_valid:
             self.picture_state = "rejected"
             raise Fault("NO_SEQUENCE")
+        # Open the region at the start code with the frame height, which a
+        # field picture's coding extension halves
         self.count_picture()
-        self.map_pending = True
+        self.maps.open(self.mb_width, self.mb_height)
+        self.height_pending = True
         self.picture_state = "parsing"
         self.last_row = 0
         self.earlier_end = 0
@@ -336,7 +334,9 @@ class Mpeg2Engine(EngineBase):
         self.picture_state = "ready"
         height = self.mb_height if structure == 3 else self.mb_height // 2
         self.picture["height"] = height
-        self.open_map(height)
+        if self.height_pending and structure != 3:
+            self.maps.resize(self.mb_width, height)
+        self.height_pending = False
 
     # Slice layer
 

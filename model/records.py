@@ -106,6 +106,8 @@ class PictureMaps:
 
     def resize(self, width, height):
         region = self.region
+        if region is None:
+            return
         region["width"], region["height"] = width, height
         region["damaged"] = [1] * (width * height)
 

@@ -388,12 +388,15 @@ class Vc1Engine(EngineBase):
         picture = dict(width=entry["width"], height=entry["height"],
                        fcm="progressive")
         self.picture = picture
+        # Open the region at the start code with the frame height, which an
+        # FCM of a field picture halves
+        self.count_picture()
+        self.maps.open(picture["width"], picture["height"])
         if sequence["interlace"]:
             picture["fcm"] = reader.code(tables.FRAME_CODING_MODE)
         if picture["fcm"] == "field":
             picture["height"] = (entry["height"] + 1) // 2
-        self.count_picture()
-        self.maps.open(picture["width"], picture["height"])
+            self.maps.resize(picture["width"], picture["height"])
         self.frame_header(reader, picture, repeated=False)
         if picture["type"] == "skipped":
             self.picture_state = "skipped"
