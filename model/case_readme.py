@@ -222,6 +222,11 @@ def write_readme(path, summaries):
         parts.append(table(rows, ["Stream", "Standard", "Content", "Bytes"]))
         if case.timeout:
             parts.append("\n``TIMEOUT`` is {}.\n".format(case.timeout))
+        for position, address, value in case.writes:
+            beat = [event[0] for event in summary["events"]
+                    if event[1:] == (address, value)][0]
+            parts.append("\nBefore beat {:,} the bench writes 0x{:x} to "
+                         "register 0x{:03x}.\n".format(beat, value, address))
         if summary["dropped"]:
             parts.append("\n``DROP_TOTAL`` must read {:,}.\n".format(
                 summary["dropped"]))

@@ -13,7 +13,7 @@ from model.records import ERROR_NAMES, MapRecord  # noqa: E402
 from model.sed_model import MPEG2, VC1, Chunk, run  # noqa: E402
 from model.transport import beats, interleave, lose_bytes, split, \
     write_config, write_events, write_expect, write_input  # noqa: E402
-from model.units import join, unit_offsets  # noqa: E402
+from model.units import Unit, join, unit_offsets  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 STANDARD_NAMES = {MPEG2: "MPEG-2", VC1: "VC-1"}
@@ -31,6 +31,8 @@ class Case:
     disabled: dict = field(default_factory=dict)
     timeout: int = 0
     disables: dict = field(default_factory=dict)
+    closes: dict = field(default_factory=dict)
+    writes: list = field(default_factory=list)
     notes: dict = field(default_factory=dict)
     figures: list = field(default_factory=list)
     figure: str = "es_mbps"
@@ -51,18 +53,19 @@ def stream_events(case):
     """Register writes made during the traffic, as (beat, address, value).
 
     A write to stream s is made before the first beat of chunk
-    case.disables[s] is offered.
+    case.disables[s] is offered, and each (position, address, value) of
+    case.writes before the first beat of chunk position.
     """
-    events = []
+    writes = list(case.writes)
     first_beat = [1]
     for chunk in case.chunks:
         first_beat.append(first_beat[-1] + max(1, (len(chunk.data) + 7) // 8))
-    for stream, position in sorted(case.disables.items(),
-                                   key=lambda item: item[1]):
+    for stream, position in case.disables.items():
         value = case.standards[stream] << 1
-        events.append((first_beat[position],
-                       STREAM_CFG_ADDRESS + 4 * stream, value))
-    return events
+        writes.append((position, STREAM_CFG_ADDRESS + 4 * stream, value))
+    return [(first_beat[position], address, value)
+            for position, address, value in sorted(writes,
+                                                   key=lambda item: item[0])]
 
 
 def check_streams(case):
@@ -77,7 +80,7 @@ def write_case(case):
     os.makedirs(folder, exist_ok=True)
     check_streams(case)
     results, dropped = run(case.chunks, case.standards, case.timeout,
-                           case.disables)
+                           case.disables, case.closes)
     records = []
     for stream in sorted(results):
         records += results[stream].errors
@@ -312,6 +315,79 @@ def ordering_case():
             if position == cut:
                 case.disables[stream] = index + 1
                 break
+    return case
+
+
+def close_pending_case():
+    case = Case("close_pending", "Timeouts and disables of pictures whose "
+                "payload stops before their structure is known")
+    delay_stream = STREAMS - 1
+    case.disabled[delay_stream] = MPEG2
+    case.notes[delay_stream] = "Disabled; its beats only carry idle gaps"
+    case.timeout = 1
+    first, later = {}, {}
+
+    # MPEG-2 I frame picture that stops after its coding extension
+    def mpeg2_parts(seed):
+        source = mpeg2_cases.writer(seed, gop="I")
+        units = [source.sequence_header(), source.sequence_extension()]
+        units += source.picture(1)
+        pending = [index for index, unit in enumerate(units)
+                   if unit.note == "picture coding extension"][0] + 1
+        second = source.picture(1)
+        return units[:pending], units[pending:], second
+
+    head, slices, second = mpeg2_parts(80)
+    first[0] = head
+    later[0] = slices + second + [mpeg2_cases.Unit(0xB7, b"")]
+    case.notes[0] = ("Stops after the coding extension of its first "
+                     "picture until the timeout, then sends that picture's "
+                     "slices and a second picture")
+    head, slices, second = mpeg2_parts(81)
+    first[1] = head
+    later[1] = second + [mpeg2_cases.Unit(0xB7, b"")]
+    case.notes[1] = ("Stops after the coding extension of its first "
+                     "picture until the timeout, then sends a second picture")
+    first[8] = mpeg2_parts(82)[0]
+    case.notes[8] = ("Stops after the coding extension of its first "
+                     "picture and is disabled")
+
+    # VC-1 interlaced frame that stops at its start code
+    def vc1_parts(seed):
+        source = vc1_cases.writer(seed, gop="I", interlace=1,
+                                  interlaced_frames=True)
+        units = source.stream(1)
+        return units[:2] + [Unit(0x0D, b"", "frame")], units[2:]
+
+    first[4], later[4] = vc1_parts(83)
+    case.notes[4] = ("Interlaced, stops at its first frame start code until "
+                     "the timeout, then sends a whole frame")
+    first[9] = vc1_parts(84)[0]
+    case.notes[9] = "Interlaced, stops at its first frame start code and is disabled"
+    for stream in (0, 1, 8):
+        case.standards[stream] = MPEG2
+    for stream in (4, 9):
+        case.standards[stream] = VC1
+
+    # Let the timeouts act, then switch them off for the rest
+    chunks = []
+    for stream in (0, 1, 4):
+        chunks += split(stream, join(first[stream]))
+    chunks += delay_chunks(delay_stream, 3000)
+    case.writes.append((len(chunks), TIMEOUT_ADDRESS, 0))
+    for stream in (0, 1, 4):
+        case.closes[stream] = [len(chunks)]
+    chunks += interleave({stream: split(stream, join(later[stream]))
+                          for stream in (0, 1, 4)}, 4)
+
+    # Disable two streams once their bytes have been parsed
+    for stream in (8, 9):
+        chunks += split(stream, join(first[stream]))
+    chunks += delay_chunks(delay_stream, 1000)
+    for stream in (8, 9):
+        case.disables[stream] = len(chunks)
+    chunks += delay_chunks(delay_stream, 1000)
+    case.chunks = chunks
     return case
 
 
@@ -646,7 +722,7 @@ def bitplane_reuse_case():
 BUILDERS = [small_case, errors_mpeg2_case, errors_vc1_case, ordering_case,
             workload_case, tables_case, lone_error_case, fairness_case,
             hops_case, crossbar_case, vc1_escapes_case,
-            vc1_escapes_lane_case, bitplane_reuse_case]
+            vc1_escapes_lane_case, bitplane_reuse_case, close_pending_case]
 
 
 def main():

@@ -1540,7 +1540,11 @@ module orthoclase_sed_tb;
         run_case("bitplane_reuse", 1'b1, 0, 0);
       end
       "bitplanes": run_case("bitplane_reuse", 1'b1, 0, 0);
-      "ordering": run_case("ordering", 1'b1, 0, 0);
+      "ordering": begin
+        run_case("ordering", 1'b1, 0, 0);
+        initial_reset();
+        run_case("close_pending", 1'b1, 0, 0);
+      end
       "small": run_case("small", 1'b1, 0, 0);
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
