@@ -22,8 +22,8 @@ Units and start codes
 A unit is the payload between one start code and the next. The engine sees
 the start code value with ``unit_start`` and the payload bits in ``window``.
 Every unit is handled in two steps. The first step finishes what the last
-unit left open (a pending extension check, a pending map open and a picture
-close). The second step looks at the new unit.
+unit left open (a pending extension check and a picture close). The second
+step looks at the new unit.
 
 .. list-table::
    :header-rows: 1
@@ -131,21 +131,20 @@ A picture start code of a stream whose sequence is not valid gives
 NO_SEQUENCE. That picture and its slices are skipped without further
 records, and no map region is opened for it.
 
-Otherwise the picture number is counted up, and a map open is pending. The
+Otherwise the picture number is counted up, and a map region is opened. The
 picture number starts at 0 for the first such picture after the reset
 context, and error records carry it modulo 256. The picture header must be
 followed directly by a picture coding extension. When the next unit is not
 an extension unit with identifier 8, its first step gives NO_EXTENSION for
 the picture header and rejects the picture.
 
-``MAP_OPEN`` is sent, with ``first`` set to ``mb_width`` and ``last`` to the
-picture height in macroblocks, at the first of these:
-
-- the end of a picture coding extension without a fault, with the height
-  ``mb_height`` for a frame picture and ``mb_height / 2`` for a field
-  picture,
-- the first step of any later unit, or a discontinuity, with the height
-  ``mb_height``, because the picture structure is not known.
+``MAP_OPEN`` is sent at the picture start code, with ``first`` set to
+``mb_width`` and ``last`` to ``mb_height``, because the picture structure is
+not known before the picture coding extension. When the picture coding
+extension of a field picture ends without a fault, ``MAP_FLAG`` with no
+flags, ``first`` set to ``mb_width`` and ``last`` to ``mb_height / 2`` gives
+the region the field height. A rejected picture keeps the height
+``mb_height``.
 
 A slice is parsed when its picture header and picture coding extension were
 both parsed without a fault. The picture coding extension and the slices
@@ -168,21 +167,25 @@ The engine sends map requests (``engine_map_t``) in this order for one unit.
        ``first`` to ``last`` of macroblocks that it finished, if it finished
        any. A slice ends at its last macroblock, at its first fault, at a
        TRUNCATED fault and at a discontinuity.
-   * - ``MAP_OPEN``
-     - As given above.
    * - ``MAP_CLOSE``, no flags
-     - In the first step of a unit, while a map region is open or pending,
-       when the unit is a picture header, sequence header, group of pictures
-       header, sequence end, sequence error or reserved code, or when it is a
-       user data or extension unit and a slice of the picture has been
-       parsed. The picture then ends.
+     - In the first step of a unit, while a map region is open, when the
+       unit is a picture header, sequence header, group of pictures header,
+       sequence end, sequence error or reserved code, or when it is a user
+       data or extension unit and a slice of the picture has been parsed.
+       The picture then ends.
+   * - ``MAP_OPEN``, and ``MAP_FLAG`` with the field height
+     - As given above.
    * - ``MAP_CLOSE``, ``FLAG_END_NOT_SEEN``
      - When a slice row is above the row of the last slice of the picture.
        The slice then starts a new picture without a header, which is parsed
        with the parameters of the last picture and has no map region.
    * - ``MAP_FLAG``, ``FLAG_DISCONTINUITY``
-     - At a discontinuity, while a map region is open or was opened by the
-       discontinuity.
+     - At a discontinuity, while a map region is open.
+
+Because the region is opened at the picture start code, a close from
+outside (a stream disable or a stream timeout) before the picture coding
+extension has ended closes it with the height ``mb_height``, as at a
+discontinuity, and the bank drops the later requests of that picture.
 
 The slice row is ``slice_vertical_position - 1``, plus
 ``slice_vertical_position_extension x 128`` when ``vertical_size_value`` is
@@ -400,7 +403,8 @@ engine skips bits until the first start code. Bits 215 to 199 are 0.
      - Picture state: 0 none, 1 coding extension expected, 2 ready, 3
        rejected
    * - 41
-     - Map open pending
+     - Field height pending (the region is open with the height
+       ``mb_height`` until the picture coding extension ends)
    * - 42
      - Map open
    * - 43

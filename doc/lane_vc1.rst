@@ -141,8 +141,7 @@ end row untouched, so the slice after them continues the picture.
 The start code itself is handled before any payload bit is read. This covers
 the first step, the checks of the start code against the stream state
 (NO_SEQUENCE and UNEXPECTED below), the state changes that need no payload,
-and a ``MAP_OPEN`` that needs no payload (a frame of a progressive sequence,
-or a second field).
+and the ``MAP_OPEN`` of a frame or a second field.
 
 Stream state
 ------------
@@ -442,17 +441,18 @@ records, and no map region is opened. In the oversize state the picture is
 rejected without a record.
 
 Otherwise a region is opened with ``MAP_OPEN`` (``first`` = ``W``,
-``last`` = ``H``) as soon as the picture's frame coding mode is known, that
-is, after ``FCM`` or at the start code when ``INTERLACE`` is 0. The picture
-number is counted up then. It starts at 0 for the first region after the
-reset context, and error records carry it modulo 256 (0 before any region).
-An error record found in the step that opens a region carries the new
-number.
+``last`` = ``height``) at the frame start code, because the frame coding
+mode is not known before ``FCM``. When ``FCM`` gives a field picture,
+``MAP_FLAG`` with no flags, ``first`` = ``W`` and ``last`` = ``H`` gives the
+region the field height. A frame rejected before ``FCM`` keeps the height
+``height``. The picture number is counted up at the start code. It starts
+at 0 for the first region after the reset context, and error records carry
+it modulo 256 (0 before any region). An error record found in the step that
+opens a region carries the new number.
 
 A VC-1 field pair is two pictures. The frame start code opens the first
-field with the field height, and the field start code closes it and opens
-the second field, again with the field height, as its own picture with the
-next picture number. A field start code is accepted only after a frame
+field, and the field start code closes it and opens the second field, with
+the field height, as its own picture with the next picture number. A field start code is accepted only after a frame
 header of a field picture that was parsed past ``FPTYPE``, and only once.
 Otherwise it closes the open picture, gives UNEXPECTED and rejects the
 picture, so the slices that follow it are skipped without records. In the
@@ -755,8 +755,13 @@ order within a unit.
      - For a slice row that steps back, as given under Slices.
    * - ``MAP_FLAG``, ``FLAG_DISCONTINUITY``
      - At a discontinuity.
-   * - ``MAP_OPEN``
+   * - ``MAP_OPEN``, and ``MAP_FLAG`` with the field height
      - As given under Pictures and map regions.
+
+Because the region is opened at the frame start code, a close from outside
+(a stream disable or a stream timeout) between a frame start code and its
+``FCM`` closes it with the height ``height``, as at a discontinuity, and the
+bank drops the later requests of that picture.
 
 A slice arrived whole when the engine read its unit to the end without a
 fault, without a discontinuity and with no emulation fault, and the next

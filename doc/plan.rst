@@ -468,8 +468,8 @@ chunks interleaved as a transport multiplexer sends them, with the code
 statistics given in the test cases' README. The testbench prints
 ``FIGURE es_mbps N``, the elementary-stream rate accepted at the core clock.
 The 16 streams need 1,280 Mb/s at their 80 Mb/s peak. The locked goal of
-2,560 Mb/s was set for 32 streams. The bench reaches 2,328 Mb/s since each
+2,560 Mb/s was set for 32 streams. The bench reaches 2,443 Mb/s since each
 lane hands its state to the store in four 64-bit words, three cycles more a
 segment (2,484 Mb/s with the 256-bit write bus, 2,632 Mb/s before the lanes
-parsed the first macroblock row of VC-1 P and B pictures). That is 1.8 times
+parsed the first macroblock row of VC-1 P and B pictures). That is 1.9 times
 what 16 streams need, so that goal stays open as written for 32 streams.

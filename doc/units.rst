@@ -295,8 +295,11 @@ Bank ``b`` holds streams ``4b`` to ``4b + 3``. Stream ``s`` has words
 ``m mod 64`` of word ``m / 64`` of its region. The bank keeps, for each of its
 streams, the map-valid bit, the open bit, the picture's width and height,
 the record flags and the 16-bit picture number. ``MAP_OPEN`` closes an open
-picture first (with *end not seen*). ``MAP_CLOSE`` of a stream with no open
-picture does nothing. A request at or past macroblock 8,192 is dropped.
+picture first (with *end not seen*). ``MAP_FLAG`` with a ``last`` other than
+0 also sets the open picture's height to ``last`` (the field height of a
+region opened before its picture structure was known). ``MAP_CLOSE`` of a
+stream with no open picture does nothing. A request at or past macroblock
+8,192 is dropped.
 
 Map readout goes from each bank to ``report_tx`` as a record stream
 (``valid``, ``ready``, 64-bit data, ``last``). ``report_tx`` takes whole records

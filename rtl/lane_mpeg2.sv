@@ -119,7 +119,7 @@ module lane_mpeg2
     logic [1:0]  picture_type;
     logic        slice_seen;
     logic        map_open;
-    logic        open_pending;
+    logic        height_pending;
     logic [1:0]  picture_state;
     logic        tall;
     logic [1:0]  chroma_format;
@@ -162,6 +162,7 @@ module lane_mpeg2
     logic [5:0]  fault_code;
     logic        fault_in_slice;
     logic        open;
+    logic        field_height;
     logic [7:0]  open_width;
     logic [7:0]  open_height;
     logic        close;
@@ -366,16 +367,8 @@ module lane_mpeg2
     if (disc_pending) begin
       // End the unit at a discontinuity, without a record
       event_next.discontinuity = 1'b1;
-      if (parse.open_pending) begin
-        event_next.open = 1'b1;
-        event_next.open_width = parse.mb_width[7:0];
-        event_next.open_height = parse.mb_height[7:0];
-        parse_next.open_pending = 1'b0;
-        parse_next.map_open = 1'b1;
-      end
-      if (parse.open_pending || parse.map_open) begin
-        event_next.flag_discontinuity = 1'b1;
-      end
+      event_next.flag_discontinuity = parse.map_open;
+      parse_next.height_pending = 1'b0;
       if (parse.picture_state == PICTURE_WAIT_EXT) begin
         parse_next.picture_state = PICTURE_REJECTED;
       end
@@ -400,12 +393,8 @@ module lane_mpeg2
         fault_code = ERR_NO_EXTENSION;
         parse_next.picture_state = PICTURE_REJECTED;
       end
-      if (parse.open_pending && !(is_extension && parse.picture_state == PICTURE_WAIT_EXT)) begin
-        event_next.open = 1'b1;
-        event_next.open_width = parse.mb_width[7:0];
-        event_next.open_height = parse.mb_height[7:0];
-        parse_next.open_pending = 1'b0;
-        parse_next.map_open = 1'b1;
+      if (!(is_extension && parse.picture_state == PICTURE_WAIT_EXT)) begin
+        parse_next.height_pending = 1'b0;
       end
       closing = !is_slice && !is_user && !is_extension;
       if (parse.slice_seen && !is_slice) begin
@@ -452,9 +441,8 @@ module lane_mpeg2
               UNIT_PICTURE: parse_next.picture_state = PICTURE_WAIT_EXT;
               UNIT_CODING_EXT: begin
                 parse_next.picture_state = PICTURE_READY;
-                parse_next.open_pending = 1'b0;
-                parse_next.map_open = 1'b1;
-                event_next.open = 1'b1;
+                parse_next.height_pending = 1'b0;
+                event_next.field_height = parse.height_pending && !frame_picture;
                 event_next.open_width = parse.mb_width[7:0];
                 event_next.open_height = picture_height;
               end
@@ -475,9 +463,15 @@ module lane_mpeg2
               fault_code = ERR_NO_SEQUENCE;
               parse_next.picture_state = PICTURE_REJECTED;
             end else begin
+              // Open the region with the frame height, because the picture
+              // structure comes only with the coding extension
               event_next.count_picture = 1'b1;
               event_next.picture_reset = 1'b1;
-              parse_next.open_pending = 1'b1;
+              event_next.open = 1'b1;
+              event_next.open_width = parse.mb_width[7:0];
+              event_next.open_height = parse.mb_height[7:0];
+              parse_next.map_open = 1'b1;
+              parse_next.height_pending = 1'b1;
               parse_next.picture_state = PICTURE_REJECTED;
               parse_next.state = PICTURE_A;
             end
@@ -617,11 +611,7 @@ module lane_mpeg2
               fault_code = ERR_NO_EXTENSION;
               fault_resume = 1'b1;
               parse_next.state = EXTENSION_ID;
-              event_next.open = parse.open_pending;
-              event_next.open_width = parse.mb_width[7:0];
-              event_next.open_height = parse.mb_height[7:0];
-              parse_next.open_pending = 1'b0;
-              parse_next.map_open = parse.map_open | parse.open_pending;
+              parse_next.height_pending = 1'b0;
             end
           end else if (parse.picture_state == PICTURE_REJECTED && window[31:28] == 4'd8) begin
             parse_next.state = SKIP;
@@ -1388,12 +1378,14 @@ module lane_mpeg2
   // Order the map requests of one event
   always_comb begin
     map_candidate[0] = '{op: MAP_CLEAR, first: clear_first, last: clear_last, flags: 3'd0};
-    map_candidate[1] = '{op: MAP_OPEN, first: {5'd0, event_reg.open_width},
+    map_candidate[1] = '{op: event_reg.field_height ? MAP_FLAG : MAP_OPEN,
+                         first: {5'd0, event_reg.open_width},
                          last: {5'd0, event_reg.open_height}, flags: 3'd0};
     map_candidate[2] = '{op: MAP_CLOSE, first: 13'd0, last: 13'd0,
                          flags: 3'(event_reg.close_end_not_seen) << FLAG_END_NOT_SEEN};
     map_candidate[3] = '{op: MAP_FLAG, first: 13'd0, last: 13'd0, flags: 3'd1 << FLAG_DISCONTINUITY};
-    map_candidate_valid = {event_reg.flag_discontinuity, event_reg.close, event_reg.open, clear_valid} &
+    map_candidate_valid = {event_reg.flag_discontinuity, event_reg.close,
+                           event_reg.open | event_reg.field_height, clear_valid} &
                           {4{event_reg.valid}};
     map_push[0] = map_candidate[0];
     map_push[1] = map_candidate[0];

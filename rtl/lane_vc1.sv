@@ -1542,14 +1542,16 @@ module lane_vc1
                 next_ctx.header_open = 1'b1;
                 next_ctx.row = 8'd0;
                 next_ctx.row_empty = 1'b0;
+
+                // Open the region with the frame height, which FCM can still halve
+                next_ctx.region_open = 1'b1;
+                next_ctx.partly_sent = 1'b0;
+                next_ctx.picture = ctx.any_region ? ctx.picture + 8'd1 : 8'd0;
+                next_ctx.any_region = 1'b1;
+                next_map_valid = 1'b1;
+                next_map = '{op: MAP_OPEN, first: {5'd0, ctx.width}, last: {5'd0, ctx.height}, flags: 3'd0};
                 if (!ctx.interlace) begin
                   next_ctx.fcm = FCM_PROGRESSIVE;
-                  next_ctx.region_open = 1'b1;
-                  next_ctx.partly_sent = 1'b0;
-                  next_ctx.picture = ctx.any_region ? ctx.picture + 8'd1 : 8'd0;
-                  next_ctx.any_region = 1'b1;
-                  next_map_valid = 1'b1;
-                  next_map = '{op: MAP_OPEN, first: {5'd0, ctx.width}, last: {5'd0, ctx.height}, flags: 3'd0};
                   next_ctx.phase = PH_PTYPE;
                 end else begin
                   next_ctx.phase = PH_FCM;
@@ -1829,13 +1831,10 @@ module lane_vc1
           next_ctx.phase = PH_PTYPE;
           if (ctx.unit_kind == KIND_FRAME) begin
             next_ctx.fcm = new_fcm;
-            next_ctx.region_open = 1'b1;
-            next_ctx.partly_sent = 1'b0;
-            next_ctx.picture = ctx.any_region ? ctx.picture + 8'd1 : 8'd0;
-            next_ctx.any_region = 1'b1;
-            next_map_valid = 1'b1;
-            next_map = '{op: MAP_OPEN, first: {5'd0, ctx.width},
-                         last: {5'd0, (new_fcm == FCM_FIELD) ? field_height : ctx.height}, flags: 3'd0};
+            if (new_fcm == FCM_FIELD) begin
+              next_map_valid = 1'b1;
+              next_map = '{op: MAP_FLAG, first: {5'd0, ctx.width}, last: {5'd0, field_height}, flags: 3'd0};
+            end
           end else if (new_fcm != ctx.fcm) begin
             fault = 1'b1;
             fault_code = ERR_HEADER_VALUE;

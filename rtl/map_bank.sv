@@ -166,14 +166,25 @@ module map_bank
               if (open[local_stream]) begin
                 flags[local_stream] <= flags[local_stream] | op_flags;
               end
+              if (op_last != '0) begin
+                op_size <= open_size;
+                state <= S_SIZE;
+              end
             end
           endcase
         end
 
         // Check the size a cycle after the multiply, to keep it off the
-        // decision paths
+        // decision paths. A flag request with a height gives an open
+        // picture its field height, which is never larger.
         S_SIZE: begin
-          if (open_bad) begin
+          if (op_kind == MAP_FLAG) begin
+            if (open[local_stream]) begin
+              height[local_stream] <= op_last[7:0];
+              size[local_stream] <= op_size[13:0];
+            end
+            state <= S_IDLE;
+          end else if (open_bad) begin
             state <= S_IDLE;
           end else if (open[local_stream]) begin
             flags[local_stream][FLAG_END_NOT_SEEN] <= 1'b1;
