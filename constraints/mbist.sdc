@@ -71,7 +71,8 @@ set_max_delay 7.843 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Register port crossings
-# Every crossing between reg_clk and core_clk goes through the request and acknowledge synchronizers.
+# Every crossing between reg_clk and core_clk goes through the request, acknowledge, core ready or
+# interrupt synchronizer.
 # The data words are held while the handshake runs, so bound their skew against the synchronized
 # request to one core period and drop the hold check.
 set_max_delay 7.843 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -341,7 +341,9 @@ Resets
 Both resets are active low, assert asynchronously and are released through
 a two-flop synchronizer in their own clock domain. The interface document
 (section Resets) gives what each clears, alone and together, and the block
-needs no order between them.
+needs no order between them. No ``reg_clk`` register is reset by
+``core_rst_n``. The register port brings the core's reset state to ``reg_clk``
+through a two-flop synchronizer that the port reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +355,8 @@ needs no order between them.
    * - ``core_rst_n``
      - ``core_clk``
      - 4 ``core_clk`` cycles (31.4 ns)
-     - ``in_tready`` stays low for 16 more ``core_clk`` cycles, and every
-       stream must be configured again
+     - ``in_tready`` stays low and no register access is carried out for 16
+       more ``core_clk`` cycles, and every stream must be configured again
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 ``reg_clk`` cycles (160 ns)

@@ -532,9 +532,16 @@ A core reset alone:
 - ``rpt_tvalid`` falls at the assertion, so a record can be cut short. The
   first record after the release starts with a header beat.
 - A register transfer in progress waits. It is carried out after the core
-  reset ends, on the reset registers, and acknowledged then. A write that had
-  been carried out just before the assertion can be carried out a second
-  time. ``reg_ack`` never rises while the core is in reset.
+  reset ends, on the reset registers, and acknowledged then, exactly once.
+  The core carries out no access in the first 16 ``core_clk`` cycles after
+  the release. A write that had been carried out just before the assertion
+  can be carried out a second time.
+- The port sees the core reset through a synchronizer of ``reg_clk``. A
+  transfer that the core carried out before the assertion can therefore
+  still be acknowledged at the first or second rising edge of ``reg_clk``
+  after it, with its read data from before the reset, and a write
+  acknowledged there is cleared by the reset. ``reg_ack`` rises at no later
+  edge while the core is in reset.
 - Every stream is disabled, so software must configure the streams again.
 
 A register port reset alone:

@@ -104,6 +104,12 @@ clock is ``reg_clk`` when ``test_mode`` is 0 and ``test_clk0`` when it is 1.
 Reset synchronizers are bypassed when ``test_mode`` is 1, so ``core_rst_n`` and
 ``reg_rst_n`` then act directly.
 
+The register port's ``reg_clk`` registers are reset by the port reset alone.
+The core side holds ``core_ready_q`` low from a core reset until 16 cycles
+after its release, and takes no access meanwhile. ``u_core_ready_sync`` brings
+that level to ``reg_clk``, where the port starts and acknowledges a transfer
+only while it sees the core ready.
+
 Slice FIFO
 ----------
 

@@ -39,9 +39,12 @@ module reg_port (
   logic [31:0] hold_wdata_q;
 
   logic        ack_sync;
+  logic        core_ready_sync;
   logic        req_sync;
   logic        ack_level_q;
   logic [31:0] core_rdata_q;
+  logic [3:0]  ready_count_q;
+  logic        core_ready_q;
 
   logic [1:0]  unused_addr;
 
@@ -60,7 +63,7 @@ module reg_port (
   // These registers are left out of the port reset, because the core side
   // can still be sampling them when a port reset drops the transfer.
   always_ff @(posedge reg_clk) begin
-    if (state_q == PORT_IDLE && req_in_q && !ack_sync) begin
+    if (state_q == PORT_IDLE && req_in_q && !ack_sync && core_ready_sync) begin
       hold_we_q <= reg_we;
       hold_address_q <= reg_addr[11:2];
       hold_wdata_q <= reg_wdata;
@@ -79,13 +82,13 @@ module reg_port (
       rdata_q <= '0;
       case (state_q)
         PORT_IDLE: begin
-          if (req_in_q && !ack_sync) begin
+          if (req_in_q && !ack_sync && core_ready_sync) begin
             req_level_q <= 1'b1;
             state_q <= PORT_BUSY;
           end
         end
         PORT_BUSY: begin
-          if (ack_sync) begin
+          if (ack_sync && core_ready_sync) begin
             req_level_q <= 1'b0;
             ack_q <= 1'b1;
             rdata_q <= core_rdata_q;
@@ -105,14 +108,27 @@ module reg_port (
   assign reg_rdata = rdata_q;
 
   // Bring the acknowledge level back
-  // The core reset clears this synchronizer, so no acknowledge rises while
-  // the core is in reset. The port reset leaves it alone, so after a port
-  // reset the port sees at once whether the core still holds an acknowledge.
+  // The core drops its acknowledge within three core_clk cycles of the request
+  // falling, long before a port reset of minimum length ends, so clearing
+  // this synchronizer with the port reset hides no acknowledge.
   sync_bit u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (core_rst_n),
+    .rst_n (reg_rst_n),
     .d     (ack_level_q),
     .q     (ack_sync)
+  );
+
+  // Bring the core reset state across
+  // The port starts and acknowledges a transfer only while it sees the core
+  // ready. After a port reset it takes the core as ready until the
+  // synchronizer has sampled it.
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_core_ready_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_ready_q),
+    .q     (core_ready_sync)
   );
 
   // Bring the interrupt across
@@ -131,8 +147,24 @@ module reg_port (
     .q     (req_sync)
   );
 
+  // Hold off accesses after a core reset
+  // The port can still take an acknowledge that it sampled just before the
+  // reset, with that access's read data. Holding off for 16 core_clk cycles
+  // keeps a repeat of the access from changing the read data while the port
+  // takes it, and keeps core_ready_q low for longer than two reg_clk cycles,
+  // so that the port sees every core reset.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_count_q <= '0;
+      core_ready_q <= 1'b0;
+    end else if (!core_ready_q) begin
+      ready_count_q <= ready_count_q + 4'd1;
+      core_ready_q <= &ready_count_q;
+    end
+  end
+
   // Carry out one access for each request level
-  assign access_valid = req_sync && !ack_level_q;
+  assign access_valid = req_sync && !ack_level_q && core_ready_q;
   assign access_write = hold_we_q;
   assign access_address = hold_address_q;
   assign access_wdata = hold_wdata_q;

@@ -112,7 +112,7 @@ modes = ["capture"]
 reason = "in scan capture the reset synchronizers are bypassed and the tester drives core_rst_n in step with test_clk, with the input budget of the capture constraints, so the reset is a timed input there"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2_q"]
-to = ["u_reg_port.u_ack_sync.stage1_q", "u_reg_port.u_ack_sync.stage2_q"]
-reason = "the core reset also clears the acknowledge synchronizer in reg_clk, so that no acknowledge rises while the core is in reset; its input, the core's acknowledge level, is held low by the same reset, so the release changes no stage"
+scheme = "synchroniser"
+from = ["u_reg_port.core_ready_q"]
+to = ["u_reg_port.u_core_ready_sync.stage1_q"]
+reason = "core reset state for the register port, a core_clk register cleared by the core reset and set 16 cycles after its release, so that its low level spans more than two reg_clk cycles; a two-stage synchronizer cleared by the port reset brings it to reg_clk, where it qualifies the start and acknowledge of a transfer on the clock edge"
