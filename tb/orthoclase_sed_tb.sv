@@ -520,6 +520,7 @@ module orthoclase_sed_tb;
   // Register-side monitor
   logic reg_ack_previous = 1'b0;
   logic core_rst_n_previous = 1'b1;
+  int core_reset_edges = 0;
   int reg_latency_max = 0;
 
   always @(posedge reg_clk) begin
@@ -529,10 +530,12 @@ module orthoclase_sed_tb;
       if (!reg_rst_n && (reg_ack || reg_irq)) fail("reg_ack or reg_irq high during register port reset");
       if (reg_ack && reg_ack_previous) fail("reg_ack high for two cycles");
       if (reg_ack && !reg_req) fail("reg_ack without a request");
-      if (reg_ack && !reg_ack_previous && !core_rst_n_previous) fail("reg_ack rose while the core was in reset");
+      if (reg_ack && !reg_ack_previous && !core_rst_n_previous && core_reset_edges > 2)
+        fail("reg_ack rose later than two reg_clk edges into a core reset");
     end
     reg_ack_previous <= reg_ack;
     core_rst_n_previous <= core_rst_n;
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
   end
 
   // Report consumer
@@ -1035,6 +1038,103 @@ module orthoclase_sed_tb;
 
     // Clean traffic after the reset
     run_case("small", 1'b1, 0, 0);
+
+    core_reset_sweep();
+  endtask
+
+  // Assert a core reset in each reg_clk cycle around a read and a write of IRQ_ENABLE
+  task automatic core_reset_sweep();
+    localparam logic [31:0] OLD_VALUE = 32'h5;
+    localparam logic [31:0] NEW_VALUE = 32'h3;
+    logic [31:0] value;
+    int latency;
+    int resets;
+    int acks_before;
+    int acks_early;
+
+    reg_latency_max = 0;
+    reg_read(ADDR_IRQ_ENABLE, value);
+    latency = reg_latency_max;
+    resets = 0;
+    acks_before = 0;
+    acks_early = 0;
+    note($sformatf("core reset sweep over %0d reg_clk cycles of a read and a write", latency + 6));
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int cycle = 0; cycle <= latency + 5; cycle++) begin
+        bit write;
+        int acks;
+        realtime reset_ns;
+        realtime ack_ns;
+        logic [31:0] ack_data;
+        logic [31:0] expected;
+        bit before_reset;
+        write = variant == 1;
+        reg_write(ADDR_IRQ_ENABLE, OLD_VALUE);
+        acks = 0;
+        ack_data = '0;
+        ack_ns = 0.0;
+
+        // Request in cycle 2, core reset in the given cycle
+        @(posedge reg_clk);
+        fork
+          begin
+            int waited;
+            repeat (2) @(posedge reg_clk);
+            #(REG_DRIVE_NS);
+            reg_req = 1'b1;
+            reg_we = write;
+            reg_addr = ADDR_IRQ_ENABLE;
+            reg_wdata = write ? NEW_VALUE : 32'h0;
+            waited = 0;
+            while (acks == 0) begin
+              @(posedge reg_clk);
+              if (reg_ack) begin
+                acks++;
+                ack_data = reg_rdata;
+                ack_ns = $realtime - REG_PERIOD_NS;
+              end
+              waited++;
+              if (waited > 4 * ACK_LIMIT)
+                fail($sformatf("%s with a core reset in cycle %0d not acknowledged", write ? "write" : "read", cycle));
+            end
+            #(REG_DRIVE_NS);
+            reg_req = 1'b0;
+            reg_we = 1'b0;
+            repeat (4) begin
+              @(posedge reg_clk);
+              if (reg_ack) acks++;
+            end
+          end
+          begin
+            repeat (cycle) @(posedge reg_clk);
+            #(1.0 + real'(random_below(38)));
+            core_rst_n = 1'b0;
+            reset_ns = $realtime;
+            clear_mirror();
+            #(core_period_ns * CORE_RESET_CYCLES);
+            core_rst_n = 1'b1;
+          end
+        join
+        repeat (READY_HOLD_CYCLES + 4) @(posedge core_clk);
+        if (acks != 1) fail($sformatf("%0d acknowledges for a transfer with a core reset in cycle %0d", acks, cycle));
+
+        // An acknowledge in the first two cycles of the reset is of the access before it
+        before_reset = ack_ns < reset_ns + 2.0 * REG_PERIOD_NS;
+        if (ack_ns < reset_ns) acks_before++;
+        else if (before_reset) acks_early++;
+        if (!write && ack_data !== (before_reset ? OLD_VALUE : 32'h0))
+          fail($sformatf("read with a core reset in cycle %0d returns 0x%h, acknowledged %0.1f ns after the reset",
+                         cycle, ack_data, ack_ns - reset_ns));
+        expected = write && !before_reset ? NEW_VALUE : 32'h0;
+        reg_read(ADDR_IRQ_ENABLE, value);
+        if (value !== expected)
+          fail($sformatf("IRQ_ENABLE reads 0x%h after a %s with a core reset in cycle %0d, expected 0x%h",
+                         value, write ? "write" : "read", cycle, expected));
+        resets++;
+      end
+    end
+    note($sformatf("%0d core resets swept: %0d transfers acknowledged before the reset, %0d in its first two cycles, %0d after it",
+                   resets, acks_before, acks_early, resets - acks_before - acks_early));
   endtask
 
   task automatic test_reset_reg();
