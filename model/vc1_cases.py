@@ -4,7 +4,7 @@ from model import vc1_tables
 from model.bitstream import BitWriter
 from model.units import Unit, join, unit_offsets
 from model.vc1_writer import END_OF_SEQUENCE, FIELD, FRAME, SLICE, \
-    Vc1Config, Vc1Fault, Vc1Writer
+    Vc1Config, Vc1Fault, Vc1Writer, escape_payload
 
 SMALL = dict(width=176, height=64, gop="IPB")
 
@@ -320,4 +320,179 @@ def rule_streams():
     add("Clean implicit quantizer at PQINDEX 30",
         writer(138, quantizer=0, pqindex=30, gop="IPB",
                **PARSED_PB).stream(3))
+    return streams
+
+
+def traced_header(source, row, kind, picture, fault=None, second=False):
+    """Bits of a slice header with a repeated frame header, and the spans of
+    its bitplanes: (tiles, first tile end, [column group spans], end)."""
+    bits = BitWriter()
+    bits.put_field(row, 9)
+    bits.put(1, 1)
+    planes = []
+    groups = []
+    bitplane = source.bitplane
+    skip_group = source.skip_group
+
+    def traced_plane(writer, width, height, mode=None):
+        start = writer.position()
+        groups.clear()
+        raw = bitplane(writer, width, height, mode)
+        tiles = start + 1
+        text = "".join(str(bit) for bit in writer.bits[tiles:tiles + 4])
+        tiles += [len(code) for code in vc1_tables.IMODE.codes
+                  if text.startswith(code)][0]
+        text = "".join(str(bit) for bit in writer.bits[tiles:tiles + 13])
+        first_tile = tiles + min(len(code) for code in vc1_tables.NORM6.codes
+                                 if text.startswith(code))
+        planes.append((tiles, first_tile, list(groups), writer.position()))
+        return raw
+
+    def traced_group(writer, count):
+        start = writer.position()
+        skip_group(writer, count)
+        groups.append((start, writer.position()))
+
+    source.bitplane = traced_plane
+    source.skip_group = traced_group
+    try:
+        source.frame_header(bits, kind, picture, fault, second=second)
+    finally:
+        del source.bitplane
+        del source.skip_group
+    return bits, planes
+
+
+def header_unit(bits, cut=None):
+    """Slice unit of the bits, ended at byte cut or after its stop bit."""
+    if cut is None:
+        bits.align_one_zero()
+        return Unit(SLICE, escape_payload(bits.to_bytes()), "slice")
+    return Unit(SLICE, escape_payload(bits.to_bytes()[:cut]), "slice")
+
+
+def plane_cuts(plane):
+    """Byte ends inside a Norm-6 or Diff-6 plane: in its first tile, in its
+    later tiles and in each column group, or None for a part that holds no
+    byte end."""
+    tiles, first_tile, groups, end = plane
+    spans = [(tiles, first_tile), (first_tile, groups[0][0])] + groups
+    cuts = []
+    for low, high in spans:
+        byte = (low + 7) // 8
+        while byte in cuts:
+            byte += 1
+        cuts.append(byte if 8 * byte < high else None)
+    return cuts
+
+
+def covering_header(source, kind, height):
+    """A repeated header whose plane has a byte end in its first tile and in
+    each column group."""
+    for attempt in range(1000):
+        picture = dict(height=height, kind=kind, second=False)
+        bits, planes = traced_header(source, 3, kind, picture)
+        cuts = plane_cuts(planes[-1])
+        if cuts[0] is not None and None not in cuts[2:]:
+            return bits, [cut for cut in cuts if cut is not None]
+    raise ValueError("no header with a cut in every part of its plane")
+
+
+def mb_layer_streams():
+    """Repeated headers that end early in a P picture whose first rows are
+    parsed: (name, bytes, lost byte range, extra chunk cuts)."""
+    streams = []
+    settings = dict(PARSED_PB, width=32, height=48, gop="P", rows_per_slice=1)
+
+    # QUANT from PQINDEX 0 after the PTYPE is taken over
+    source = writer(150, **settings)
+    units = source.stream(1, end=False)
+    picture = dict(height=3, kind="P", second=False)
+    bits, planes = traced_header(source, 1, "P", picture,
+                                 Vc1Fault("pqindex_zero"))
+    units[3] = header_unit(bits)
+    units += source.picture("P")
+    units.append(Unit(END_OF_SEQUENCE, b""))
+    streams.append(("QUANT in a repeated header after its PTYPE",
+                    join(units), None, []))
+
+    # Discontinuity right after the PTYPE, with the rest of the slice lost
+    source = writer(151, repeat_header=True, **settings)
+    units = source.stream(1, end=False)
+    units += source.picture("P")
+    units.append(Unit(END_OF_SEQUENCE, b""))
+    offsets = unit_offsets(units)
+    streams.append(("Repeated header cut by a discontinuity after its PTYPE",
+                    join(units), (offsets[3] + 6, offsets[4]), []))
+
+    # Faults in a type that is not taken over keep mb_layer
+    source = writer(152, repeat_header=True, **settings)
+    units = source.stream(2, fault=Vc1Fault("repeat_reserved_ptype",
+                                            picture=0, slice=1))
+    streams.append(("Skipped PTYPE in a repeated header", join(units), None,
+                    []))
+    source = writer(153, interlace=1, **settings)
+    units = source.stream(1, end=False)
+    bits = BitWriter()
+    bits.put_field(1, 9)
+    bits.put(1, 1)
+    bits.put_code("10")
+    bits.put(0, 16)
+    units[3] = header_unit(bits)
+    units += source.picture("P")
+    units.append(Unit(END_OF_SEQUENCE, b""))
+    streams.append(("FCM of a repeated header that differs", join(units),
+                    None, []))
+    return streams
+
+
+def plane_column_streams():
+    """Repeated headers that end inside a bitplane, one picture a cut."""
+    streams = []
+
+    # Norm-6 SKIPMB plane of a P picture 5 x 4
+    settings = dict(width=80, height=64, gop="P", rows_per_slice=1,
+                    pb_raw_planes=0.0, bitplane_modes=["norm6"],
+                    p_mv_modes=["1mv"])
+    source = writer(160, **settings)
+    bits, cuts = covering_header(writer(161, **settings), "P", 4)
+    units = [source.sequence_header(), source.entry_point()]
+    for cut in cuts:
+        units += source.picture("P")[:-1]
+        units.append(header_unit(bits, cut))
+    units += source.picture("P")
+    units.append(Unit(END_OF_SEQUENCE, b""))
+    streams.append(("BITPLANE in a repeated Norm-6 SKIPMB plane, cut in "
+                    "each tile and column group", join(units), None, []))
+
+    # EMULATION in the same plane, at the start of its column groups
+    payload = escape_payload(bits.to_bytes())
+    insert = cuts[-2]
+    units = [source.sequence_header(), source.entry_point()]
+    units += source.picture("P")[:-1]
+    target = len(units)
+    units.append(Unit(SLICE, payload[:insert] + b"\x00\x00\x03\x04" +
+                      payload[insert:], "slice"))
+    units += source.picture("P")
+    units.append(Unit(END_OF_SEQUENCE, b""))
+    streams.append(("EMULATION in a repeated Norm-6 SKIPMB plane",
+                    join(units), None,
+                    [unit_offsets(units)[target] + 4 + insert]))
+
+    # Diff-6 FORWARDMB plane of a B field, field 5 x 4
+    settings = dict(width=80, height=128, interlace=1, field_pictures=True,
+                    rows_per_slice=1, bitplane_modes=["diff6"],
+                    mixed_mv=False)
+    source = writer(162, **settings)
+    bits, cuts = covering_header(writer(163, **settings), ("B", "B"), 4)
+    units = [source.sequence_header(), source.entry_point()]
+    for cut in cuts:
+        pair = source.picture(("B", "B"))
+        second = [index for index, unit in enumerate(pair)
+                  if unit.code == FIELD][0]
+        units += pair[:second - 1] + [header_unit(bits, cut)] + pair[second:]
+    units.append(Unit(END_OF_SEQUENCE, b""))
+    streams.append(("BITPLANE in a repeated Diff-6 FORWARDMB plane of a B "
+                    "field, cut in each tile and column group", join(units),
+                    None, []))
     return streams

@@ -404,7 +404,6 @@ class Vc1Engine(EngineBase):
 
     def frame_header(self, reader, picture, repeated):
         sequence, entry = self.sequence, self.entry
-        picture["mb_layer"] = False
         if repeated and sequence["interlace"]:
             fcm = reader.code(tables.FRAME_CODING_MODE)
             if fcm != picture["fcm"]:
@@ -421,6 +420,9 @@ class Vc1Engine(EngineBase):
             if repeated and first_type == "skipped":
                 raise Fault("HEADER_VALUE", reader.address)
             part_type = first_type
+
+        # A type taken over clears mb_layer until the header reaches its end
+        picture["mb_layer"] = False
         if sequence["tfcntrflag"]:
             reader.field(8)
         repeat_frame = 0

@@ -6,10 +6,12 @@ import pytest
 
 from helpers import assert_clean, run_one
 from model import vc1_tables
-from model.records import ERROR_CODES, FLAG_PARTLY_PARSED
+from model.records import ERROR_CODES, FLAG_DISCONTINUITY, \
+    FLAG_PARTLY_PARSED
 from model.sed_model import VC1
 from model.units import join
-from model.vc1_cases import PARSED_PB, writer
+from model.vc1_cases import PARSED_PB, mb_layer_streams, \
+    plane_column_streams, writer
 from model.vc1_writer import Vc1Fault
 
 CLEAN_SETTINGS = [
@@ -112,7 +114,7 @@ def test_fault_in_first_row(kind, fault, value, name):
     assert sum(damaged[2 * width:]) == 0
 
 
-def test_faulty_repeated_header_stops_first_row_parsing():
+def test_skipped_type_in_repeated_header_keeps_first_row_parsing():
     print("skipped PTYPE in a repeated header of a parsed P picture")
     settings = dict(PARSED_PB, gop="P", repeat_header=True, rows_per_slice=1)
     clean = run_one(join(writer(34, **settings).stream(1)), VC1)
@@ -126,9 +128,44 @@ def test_faulty_repeated_header_stops_first_row_parsing():
     width = source.config.mb_width()
     assert codes(result) == [(ERROR_CODES["HEADER_VALUE"], width)]
     record = result.maps[0]
-    assert record.flags == FLAG_PARTLY_PARSED
+    assert record.flags == 0
     assert record.damaged[width:2 * width] == [1] * width
     assert record.damaged_count() == width
+
+
+def slice_header_result(index, streams):
+    name, data, lost, breaks = streams[index]
+    print(name)
+    return run_one(data, VC1, lost, breaks)
+
+
+@pytest.mark.parametrize("index,code,flags", [
+    (0, "QUANT", FLAG_PARTLY_PARSED),
+    (1, None, FLAG_PARTLY_PARSED | FLAG_DISCONTINUITY),
+    (2, "HEADER_VALUE", 0),
+    (3, "HEADER_VALUE", 0),
+])
+def test_repeated_header_fault_clears_mb_layer_after_its_type(index, code,
+                                                               flags):
+    result = slice_header_result(index, mb_layer_streams())
+    expected = [(ERROR_CODES[code], 2)] if code else []
+    assert codes(result) == expected
+
+    # Row 1 is lost; row 2 is parsed unless mb_layer was cleared
+    record = result.maps[0]
+    assert record.flags == flags
+    assert record.damaged == [0, 0, 1, 1, 0, 0]
+
+
+@pytest.mark.parametrize("index,name,count", [
+    (0, "BITPLANE", 3),
+    (1, "EMULATION", 1),
+    (2, "BITPLANE", 3),
+])
+def test_plane_fault_in_repeated_header_carries_slice_row(index, name,
+                                                          count):
+    result = slice_header_result(index, plane_column_streams())
+    assert codes(result) == [(ERROR_CODES[name], 3 * 5)] * count
 
 
 def test_switch_off_skips_p_and_b_rows(monkeypatch):
