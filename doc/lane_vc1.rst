@@ -966,13 +966,14 @@ down.
        code)
    * - 72:0
      - Parse registers
-     - Column (8), then 28 bits that hold the header scratch value (9), two
-       bitplane counters (8 each) and ``IMODE`` (3) in headers, or the P and
-       B macroblock registers in the macroblock layer, then bitplane stage or
-       block number (3), coefficient position (7), ``CBPCY`` (6), coded luma
-       blocks (4), the left macroblock's blocks 1 and 3 (2), ``MQUANT`` (5),
-       escape mode 3 sizes known (1), ``ESCLVLSZ`` (4), ``ESCRUNSZ`` (3) and
-       escape state (2)
+     - Macroblock column (8), then 28 bits that hold the header scratch
+       value (9), two bitplane counters (8 each) and ``IMODE`` (3) in
+       headers, or the P and B macroblock registers in the macroblock layer,
+       then bitplane stage or block number (3), coefficient position (7),
+       ``CBPCY`` (6), coded luma blocks (4), the left macroblock's blocks 1
+       and 3 (2), ``MQUANT`` (5), 8 bits that hold the bitplane column
+       counter in headers, or escape mode 3 sizes known (1), ``ESCLVLSZ``
+       (4) and ``ESCRUNSZ`` (3) in a slice, and escape state (2)
 
 The coding fields are cleared to 0 when ``PTYPE`` or ``FPTYPE`` is taken over
 from a frame header or a repeated header, and at an accepted field start code.

@@ -161,6 +161,28 @@ Colskip. The case is free of faults, so it must give its map
 records and nothing else.
 """
 
+SLICE_HEADERS = """\
+Repeated slice headers
+----------------------
+
+In ``vc1_slice_header`` every stream holds P or B pictures whose slices of
+one row repeat the frame header. In streams 0 to 3 the picture is 2 x 3
+macroblocks with raw planes, so its first rows are parsed, and the slice of
+row 1 repeats the header. In stream 0 that header gives QUANT after its
+PTYPE, and in stream 1 it is cut by a discontinuity right after its PTYPE.
+Both clear ``mb_layer``, so the slice of row 2 is skipped and cleared whole
+with the partly-parsed flag. In streams 2 and 3 the header faults at a
+skipped PTYPE or at an FCM that differs, which are not taken over, so the
+slice of row 2 is still parsed.
+
+Streams 4 to 6 repeat the header in the slice of row 3 of a 5 x 4 picture or
+field, and end it inside its bitplane: a Norm-6 SKIPMB plane of a P picture
+and a Diff-6 FORWARDMB plane of a B field, each cut once in its first tile
+and once in each column group, one picture a cut, and an emulation fault in
+the same Norm-6 plane. Every record carries address 15 (row 3 times the
+width of 5).
+"""
+
 LIMITS = """\
 Limits
 ------
@@ -233,6 +255,6 @@ def write_readme(path, summaries):
             for line in case.figures:
                 parts.append("- {}\n".format(line))
     parts.append("\n" + LANE_REUSE + "\n" + SWEEPS + "\n" + ESCAPES + "\n" +
-                 BITPLANES + "\n" + LIMITS)
+                 BITPLANES + "\n" + SLICE_HEADERS + "\n" + LIMITS)
     with open(path, "w") as handle:
         handle.write("".join(parts))

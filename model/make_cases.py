@@ -643,10 +643,27 @@ def bitplane_reuse_case():
     return case
 
 
+def vc1_slice_header_case():
+    case = Case("vc1_slice_header", "VC-1 repeated slice headers that fault "
+                "or are cut after their PTYPE or inside a bitplane")
+    per_stream = {}
+    pieces = vc1_cases.mb_layer_streams() + vc1_cases.plane_column_streams()
+    for stream, (name, data, lost, breaks) in enumerate(pieces):
+        chunks = split(stream, data, breaks=breaks)
+        if lost:
+            chunks = lose_bytes(chunks, data, lost[0], lost[1])
+        per_stream[stream] = chunks
+        case.standards[stream] = VC1
+        case.notes[stream] = name
+    case.chunks = interleave(per_stream, 10)
+    return case
+
+
 BUILDERS = [small_case, errors_mpeg2_case, errors_vc1_case, ordering_case,
             workload_case, tables_case, lone_error_case, fairness_case,
             hops_case, crossbar_case, vc1_escapes_case,
-            vc1_escapes_lane_case, bitplane_reuse_case]
+            vc1_escapes_lane_case, bitplane_reuse_case,
+            vc1_slice_header_case]
 
 
 def main():

@@ -213,6 +213,19 @@ module lane_vc1
     block_work_t  block;
   } work_t;
 
+  // The bitplane column counter shares its bits with the escape mode 3 sizes, which only the
+  // macroblock layer uses, so that the macroblock column stays at 0 while a repeated header is read
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] level_size;
+    logic [2:0] run_size;
+  } escape_sizes_t;
+
+  typedef union packed {
+    escape_sizes_t escape;
+    logic [7:0]    plane_col;
+  } sizes_t;
+
   // Engine context, stored with the stream between segments
   typedef struct packed {
     logic [1:0]  seq_state;
@@ -274,9 +287,7 @@ module lane_vc1
     logic [3:0]  coded;
     logic [1:0]  left_coded;
     logic [4:0]  mquant;
-    logic        escape_valid;
-    logic [3:0]  escape_level_size;
-    logic [2:0]  escape_run_size;
+    sizes_t      sizes;
     logic [1:0]  escape_mode;
   } context_t;
 
@@ -519,7 +530,7 @@ module lane_vc1
   vc1_bitplane u_bitplane (
     .stage          (ctx.stage),
     .imode          (ctx.work.header.imode),
-    .col            (ctx.col),
+    .col            (ctx.sizes.plane_col),
     .count          (ctx.work.header.count),
     .remaining      (ctx.work.header.remaining),
     .width          (ctx.width),
@@ -750,12 +761,12 @@ module lane_vc1
   logic        escape3_level_zero;
 
   assign escape3_offset = ctx.escape_mode[1] ? 5'd0 : 5'd1;
-  assign escape3_run_bits = 6'd3 + 6'(ctx.escape_run_size);
-  assign escape3_length = 6'(escape3_offset) + escape3_run_bits + 6'd1 + 6'(ctx.escape_level_size);
+  assign escape3_run_bits = 6'd3 + 6'(ctx.sizes.escape.run_size);
+  assign escape3_length = 6'(escape3_offset) + escape3_run_bits + 6'd1 + 6'(ctx.sizes.escape.level_size);
   assign escape3_shifted = window << escape3_offset;
   assign escape3_run = 6'(escape3_shifted >> (6'd32 - escape3_run_bits));
   assign level_shifted = escape3_shifted << (escape3_run_bits + 6'd1);
-  assign escape3_level_zero = (level_shifted >> (6'd32 - 6'(ctx.escape_level_size))) == 32'd0;
+  assign escape3_level_zero = (level_shifted >> (6'd32 - 6'(ctx.sizes.escape.level_size))) == 32'd0;
 
   // DC differential extra bits
   logic [5:0] dc_extra_length;
@@ -1028,7 +1039,7 @@ module lane_vc1
         element_hit = ac_hit;
       end
       PH_ESCAPE3: begin
-        if (ctx.escape_valid) begin
+        if (ctx.sizes.escape.valid) begin
           element_need = escape3_length;
           element_length = escape3_length;
         end else begin
@@ -1651,7 +1662,7 @@ module lane_vc1
           next_ctx.slice_ok = 1'b1;
           next_ctx.slice_parsed = 1'b0;
           next_ctx.at_slice = 1'b1;
-          next_ctx.escape_valid = 1'b0;
+          next_ctx.sizes.escape.valid = 1'b0;
           next_ctx.col = 8'd0;
           next_ctx.left_coded = 2'd0;
           next_ctx.mquant = pquant;
@@ -1842,11 +1853,14 @@ module lane_vc1
           end
         end
 
+        // A repeated header opens once its type is taken over, so that a fault or cut after that
+        // point clears mb_layer as in a frame header
         PH_PTYPE: begin
           next_ctx.work.header.value = {((ctx.interlace && !ctx.psf) ? 3'd2 : 3'd1), 6'd0};
           if (ctx.fcm == FCM_FIELD) begin
             next_ctx.coding = '0;
             next_ctx.fptype = window[31:29];
+            next_ctx.header_open = 1'b1;
             if (ctx.unit_kind == KIND_FRAME) begin
               next_ctx.field_allowed = 1'b1;
               next_ctx.ptype = field_type(window[31:29], 1'b0);
@@ -1862,6 +1876,7 @@ module lane_vc1
             end else begin
               next_ctx.ptype = ptype_value;
               next_ctx.coding = '0;
+              next_ctx.header_open = 1'b1;
               next_ctx.coding.inter.mb_layer = (ctx.fcm == FCM_PROGRESSIVE) && !ptype_skipped &&
                                                (ptype_value == TYPE_P || ptype_value == TYPE_B);
             end
@@ -2201,7 +2216,7 @@ module lane_vc1
         PH_BP_FORWARD: begin
           next_ctx.stage = plane_stage;
           next_ctx.work.header.imode = plane_imode;
-          next_ctx.col = plane_col;
+          next_ctx.sizes.plane_col = plane_col;
           next_ctx.work.header.count = plane_count;
           next_ctx.work.header.remaining = plane_remaining;
           if (plane_done) begin
@@ -2460,10 +2475,10 @@ module lane_vc1
         end
 
         PH_ESCAPE3: begin
-          if (!ctx.escape_valid) begin
-            next_ctx.escape_valid = 1'b1;
-            next_ctx.escape_level_size = level_size_code;
-            next_ctx.escape_run_size = {1'b0, run_size_code};
+          if (!ctx.sizes.escape.valid) begin
+            next_ctx.sizes.escape.valid = 1'b1;
+            next_ctx.sizes.escape.level_size = level_size_code;
+            next_ctx.sizes.escape.run_size = {1'b0, run_size_code};
             next_ctx.escape_mode = {1'b1, window[31]};
           end else if (8'(ctx.position) + 8'(escape3_run) > position_limit) begin
             fault = 1'b1;

@@ -1533,13 +1533,16 @@ module orthoclase_sed_tb;
         run_case("lone_error", 1'b1, 0, 0);
       end
       "tables": run_case("tables", 1'b1, 0, 0);
-      // Both VC-1 cases in one run, with a reset between them so that each starts from a cleared block
+      // The VC-1 cases in one run, with a reset before each so that each starts from a cleared block
       "errors_vc1": begin
         run_case("errors_vc1", 1'b1, 0, 0);
         initial_reset();
         run_case("bitplane_reuse", 1'b1, 0, 0);
+        initial_reset();
+        run_case("vc1_slice_header", 1'b1, 0, 0);
       end
       "bitplanes": run_case("bitplane_reuse", 1'b1, 0, 0);
+      "slice_headers": run_case("vc1_slice_header", 1'b1, 0, 0);
       "ordering": run_case("ordering", 1'b1, 0, 0);
       "small": run_case("small", 1'b1, 0, 0);
       "reset_core": test_reset_core();
