@@ -99,6 +99,19 @@ set row_height [microns [$site_master getHeight]]
 set core_area [expr {$cell_area / $target_utilization + $macro_area}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Keep the frozen outline
+# The die is a limit of the integration, so a netlist that has grown since the freeze is placed at a
+# higher utilization instead of on a larger die.
+if {[llength $core_size] == 2} {
+    puts [format "Core sized for the netlist %.2f x %.2f um, held at %.2f x %.2f um" \
+        $core_width $core_height {*}$core_size]
+    set core_width [expr {round([lindex $core_size 0] / $site_width) * $site_width}]
+    set core_height [expr {round([lindex $core_size 1] / $row_height) * $row_height}]
+    set core_area [expr {$core_width * $core_height}]
+    puts [format "Utilization expected at placement %.1f%%" \
+        [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+}
 set x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $x0}]

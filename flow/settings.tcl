@@ -48,6 +48,9 @@ set utilization_tolerance 0.04
 # at the first legal placement, which was 1.087 times the synthesized area with scan flops.
 set placement_growth 1.09
 set aspect_ratio 1.33
+# Outline fixed at RTL freeze (core width and height in um); an empty list sizes the core from the
+# netlist
+set core_size {2434.56 1833.30}
 set core_margin 5.0
 set site CoreSite
 set input_zone_min 60.0
