@@ -109,6 +109,7 @@ module error_queue
   logic [31:0] unused_a_rdata;
 
   sram_2p_512x32 u_ram (
+    .rst_n     (rst_n),
     .a_clk     (clk),
     .a_en      (write_valid),
     .a_we      (1'b1),

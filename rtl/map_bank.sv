@@ -328,6 +328,7 @@ module map_bank
   end
 
   sram_1p_512x64 u_ram (
+    .rst_n     (rst_n),
     .a_clk     (clk),
     .a_en      (ram_en),
     .a_we      (ram_we),

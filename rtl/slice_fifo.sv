@@ -97,6 +97,7 @@ module slice_fifo
   logic [31:0] unused_rdata;
 
   sram_2p_512x32 u_ram (
+    .rst_n     (rst_n),
     .a_clk     (wr_clk),
     .a_en      (wr_valid),
     .a_we      (1'b1),

@@ -3,6 +3,8 @@
 module sram_1p_512x64
   import sed_pkg::*;
 (
+  input  logic        rst_n,
+
   input  logic        a_clk,
   input  logic        a_en,
   input  logic        a_we,
@@ -31,6 +33,7 @@ module sram_1p_512x64
     .BIT_MASK  (1'b1)
   ) u_port_a (
     .clk        (a_clk),
+    .rst_n      (rst_n),
     .en         (a_en),
     .we         (a_we),
     .addr       (a_addr),

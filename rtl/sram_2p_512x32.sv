@@ -3,6 +3,8 @@
 module sram_2p_512x32
   import sed_pkg::*;
 (
+  input  logic        rst_n,
+
   input  logic        a_clk,
   input  logic        a_en,
   input  logic        a_we,
@@ -47,6 +49,7 @@ module sram_2p_512x32
     .BIT_MASK  (1'b0)
   ) u_port_a (
     .clk        (a_clk),
+    .rst_n      (rst_n),
     .en         (a_en),
     .we         (a_we),
     .addr       (a_addr),
@@ -72,6 +75,7 @@ module sram_2p_512x32
     .BIT_MASK  (1'b0)
   ) u_port_b (
     .clk        (b_clk),
+    .rst_n      (rst_n),
     .en         (b_en),
     .we         (b_we),
     .addr       (b_addr),

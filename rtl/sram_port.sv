@@ -10,6 +10,7 @@ module sram_port
   parameter logic BIT_MASK = 1'b1
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
 
   input  logic                 en,
   input  logic                 we,
@@ -72,13 +73,18 @@ module sram_port
   end
 
   // Register the request
-  // These registers have no reset, as the wrapper ports have none. The owning
-  // unit holds en low through its reset, so the first gated edge loads a
-  // known request. A stale access left over from before a core reset lands
-  // in a word that the valid bits already discard.
-  always_ff @(posedge clk) begin
-    en_q <= next_en;
-    we_q <= next_we;
+  // The core reset clears the enables. This port's clock is gated, so its
+  // first edge after power-up or after a reset can come only once the other
+  // port has written the macro, and a request held from before would then
+  // write over that data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      en_q <= next_en;
+      we_q <= next_we;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -143,6 +143,7 @@ module state_store
     assign ram_en[j] = issue_active && int'(op_stream[4:4]) == j && (op_write || op_known);
 
     sram_1p_64x64 u_ram (
+      .rst_n     (rst_n),
       .a_clk     (clk),
       .a_en      (ram_en[j]),
       .a_we      (op_write),

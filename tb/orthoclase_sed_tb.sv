@@ -21,6 +21,8 @@ module orthoclase_sed_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam int BIST_CYCLES = 10500;
   localparam int BIST_SLACK_PERCENT = 10;
+  localparam int BIST_PORT_B_WRITE = 5126;
+  localparam int PORT_B_RESET_TRIES = 4;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_PHASE_NS = 17.3;
   localparam real REG_DRIVE_NS = 5.0;
@@ -1228,6 +1230,43 @@ module orthoclase_sed_tb;
                    core_cycle - start_cycle));
   endtask
 
+  // Edge that raised the BIST active flag, seen as in_tready falling
+  longint active_cycle = -1;
+
+  // Start BIST on a quiet block and assert the core reset while BIST writes
+  // word ADDRESS of every slice FIFO through its port B (the lane's read port).
+  // The march writes word k of port B in the cycle that starts BIST_PORT_B_WRITE
+  // + k edges after the edge that raised the BIST active flag. The case that
+  // follows must give its records exactly.
+  task automatic reset_in_port_b_write(input int address, input string name);
+    full_core_reset();
+    active_cycle = -1;
+    fork
+      begin
+        while (in_tready) begin
+          @(posedge core_clk);
+          #(core_period_ns / 2.0);
+        end
+        active_cycle = core_cycle;
+      end
+    join_none
+    reg_write(ADDR_BIST, 32'h1);
+    wait (active_cycle >= 0);
+    do begin
+      @(posedge core_clk);
+      #(core_drive_ns);
+    end while (core_cycle < active_cycle + BIST_PORT_B_WRITE + address);
+    note($sformatf("core reset while BIST writes word %0d through port B, %0d cycles after its start", address,
+                   core_cycle - active_cycle));
+    core_rst_n = 1'b0;
+    clear_mirror();
+    #(core_period_ns * CORE_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    repeat (READY_HOLD_CYCLES + 4) @(posedge core_clk);
+    #(core_drive_ns);
+    run_case(name, 1'b1, 0, 0);
+  endtask
+
   task automatic test_bist();
     int enabled;
     int waited;
@@ -1289,6 +1328,10 @@ module orthoclase_sed_tb;
     wait_for_quiet();
     note($sformatf("%0d records drained", records_received));
     bist_expect(faulty_macros);
+
+    // Core reset while BIST writes through the lanes' read ports
+    for (int address = 0; address < PORT_B_RESET_TRIES; address++)
+      reset_in_port_b_write(address, "bitplane_reuse");
   endtask
 
   task automatic test_backpressure();
