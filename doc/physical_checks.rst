@@ -63,8 +63,11 @@ every cell pin on the rail.
 In shift mode (``constraints/shift.sdc``, ``test_mode`` and ``scan_en``
 high, four 50 MHz test clocks) every flop output toggles on half of the
 shift cycles, and its fanout follows by propagation. Every clock gate is
-held open, because ``scan_en`` forces them, and the SRAMs stay deselected
-with only their clock pins switching. The functional case uses
+held open, because ``scan_en`` forces them. The SRAMs stay deselected,
+because each wrapper holds the macro's enables low while ``scan_en`` is
+high, so the check sets those pins still and no macro access is counted.
+The address, data and mask pins follow the wrapper's scan flops and are
+priced with that activity. The functional case uses
 ``constraints/func.sdc`` with the workload's activity. Sign-off judges the
 functional case on its own, so the functional figure here serves the maps.
 

@@ -309,12 +309,14 @@ Each wrapper has, for each macro port P (``a`` and ``b`` on a two-port macro,
 ``a`` alone on a single-port one): ``P_clk``, ``P_en``, ``P_we``,
 ``P_addr[8:0]`` (``[5:0]`` on the 64-word macro), ``P_wdata``, ``P_wmask``
 (1 bits are written; single-port macros only, used by the damage banks) and
-``P_rdata``, and for the whole macro ``rst_n`` (the core reset). The core
-reset clears each port's registered enables, and nothing else in the
-wrapper is reset. A port's gated clock can stop with a request still
-registered, or not run at all between power-up and the first write through
-the other port, so a request that no reset cleared would reach the macro at
-the port's next edge and write over data. BIST holds ``clear`` for four
+``P_rdata``, and for the whole macro ``rst_n`` (the core reset) and
+``scan_en``. The core reset clears each port's registered enables, and
+nothing else in the wrapper is reset. A port's gated clock can stop with a
+request still registered, or not run at all between power-up and the first
+write through the other port, so a request that no reset cleared would
+reach the macro at the port's next edge and write over data. While
+``scan_en`` is high the wrapper holds the macro's enables low, so no macro
+is accessed on pattern data in shift. BIST holds ``clear`` for four
 cycles so that no compare in flight sets a fail flag afterwards. A request presented in cycle ``t`` is registered at the end of
 ``t``, the macro is accessed at the end of ``t + 1``, and its read data is
 captured at the end of ``t + 2``, so ``P_rdata`` holds it in cycle ``t + 3``. A

@@ -1,6 +1,6 @@
 # Cell power in scan shift
 # The shift activity is that of the IR drop check: every flop output and scan input toggles at 0.5 a
-# test clock cycle, every clock gate is open, and the SRAM inputs are still.
+# test clock cycle and every clock gate is open. The SRAMs are left out, because only core cells move.
 source flow/settings.tcl
 set_thread_count $thread_count
 

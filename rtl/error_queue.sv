@@ -14,6 +14,7 @@ module error_queue
   input  logic                      out_ready,
   output error_record_t             out_record,
   input  bist_bus_t                 bist,
+  input  logic                      scan_en,
   output logic                      bist_fail,
   output logic                      empty,
   output logic                      busy
@@ -110,6 +111,7 @@ module error_queue
 
   sram_2p_512x32 u_ram (
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_clk     (clk),
     .a_en      (write_valid),
     .a_we      (1'b1),

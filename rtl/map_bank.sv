@@ -15,6 +15,7 @@ module map_bank
   input  logic         bist_end,
   input  logic [STREAMS_PER_LANE-1:0] enable_rise,
   input  bist_bus_t    bist,
+  input  logic         scan_en,
   output logic         bist_fail,
   output logic         busy
 );
@@ -329,6 +330,7 @@ module map_bank
 
   sram_1p_512x64 u_ram (
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_clk     (clk),
     .a_en      (ram_en),
     .a_we      (ram_we),

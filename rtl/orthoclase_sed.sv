@@ -394,6 +394,7 @@ module orthoclase_sed
       .rd_ready      (rd_ready),
       .rd_pending    (fifo_pending[i]),
       .bist          (bist),
+      .scan_en       (scan_en),
       .bist_fail     (bist_fail[i])
     );
 
@@ -440,6 +441,7 @@ module orthoclase_sed
     .enable_rise   (enable_rise),
     .bist_end      (bist_end),
     .bist          (bist),
+    .scan_en       (scan_en),
     .bist_fail     (bist_fail[2 * LANES +: STATE_MACROS]),
     .busy          (state_busy)
   );
@@ -493,6 +495,7 @@ module orthoclase_sed
       .bist_end    (bist_end),
       .enable_rise (enable_rise[STREAMS_PER_LANE * b +: STREAMS_PER_LANE]),
       .bist        (bist),
+      .scan_en     (scan_en),
       .bist_fail   (bist_fail[LANES + b]),
       .busy        (bank_busy[b])
     );
@@ -511,6 +514,7 @@ module orthoclase_sed
     .out_ready  (queue_ready),
     .out_record (queue_record),
     .bist       (bist),
+    .scan_en    (scan_en),
     .bist_fail  (bist_fail[MACROS - 1]),
     .empty      (queue_empty),
     .busy       (queue_busy)

@@ -15,6 +15,7 @@ module slice_fifo
   input  logic        rd_ready,
   output logic        rd_pending,
   input  bist_bus_t   bist,
+  input  logic        scan_en,
   output logic        bist_fail
 );
 
@@ -98,6 +99,7 @@ module slice_fifo
 
   sram_2p_512x32 u_ram (
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_clk     (wr_clk),
     .a_en      (wr_valid),
     .a_we      (1'b1),

@@ -4,6 +4,7 @@ module sram_1p_512x64
   import sed_pkg::*;
 (
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        a_clk,
   input  logic        a_en,
@@ -34,6 +35,7 @@ module sram_1p_512x64
   ) u_port_a (
     .clk        (a_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .en         (a_en),
     .we         (a_we),
     .addr       (a_addr),

@@ -4,6 +4,7 @@ module sram_2p_512x32
   import sed_pkg::*;
 (
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        a_clk,
   input  logic        a_en,
@@ -50,6 +51,7 @@ module sram_2p_512x32
   ) u_port_a (
     .clk        (a_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .en         (a_en),
     .we         (a_we),
     .addr       (a_addr),
@@ -76,6 +78,7 @@ module sram_2p_512x32
   ) u_port_b (
     .clk        (b_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .en         (b_en),
     .we         (b_we),
     .addr       (b_addr),

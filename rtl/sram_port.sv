@@ -11,6 +11,7 @@ module sram_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 en,
   input  logic                 we,
@@ -108,9 +109,11 @@ module sram_port
     assign wmask_q = '1;
   end
 
-  assign macro_men = en_q;
-  assign macro_wen = en_q && we_q;
-  assign macro_ren = en_q && !we_q;
+  // Deselect the macro while the scan chains shift
+  // The request registers are scan flops and carry pattern data in shift.
+  assign macro_men = en_q && !scan_en;
+  assign macro_wen = en_q && we_q && !scan_en;
+  assign macro_ren = en_q && !we_q && !scan_en;
   assign macro_addr = addr_q;
   assign macro_din = wdata_q;
   assign macro_bm = wmask_q;

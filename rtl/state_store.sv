@@ -17,6 +17,7 @@ module state_store
   input  logic [STREAMS_PER_LANE*LANES-1:0] enable_rise,
   input  logic                           bist_end,
   input  bist_bus_t                      bist,
+  input  logic                           scan_en,
   output logic [(LANES+3)/4-1:0]         bist_fail,
   output logic                           busy
 );
@@ -144,6 +145,7 @@ module state_store
 
     sram_1p_64x64 u_ram (
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .a_clk     (clk),
       .a_en      (ram_en[j]),
       .a_we      (op_write),

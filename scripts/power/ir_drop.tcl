@@ -122,15 +122,18 @@ if {$mode eq "shift"} {
     set gated [get_pins -hierarchical */GCLK]
     if {[llength $gated]} { set_power_activity -pins $gated -activity 2.0 -duty 0.5 -clock test_clk0 }
 
-    # The SRAMs stay deselected while the chains shift, so only their clock pins switch.
-    set macro_inputs {}
+    # scan_en holds every SRAM's enables low in the wrappers, so no macro is accessed while the chains
+    # shift. Set the enables still here, because activity propagation ignores the case setting of
+    # scan_en. The address, data and mask pins follow the wrapper's scan flops and keep their propagated
+    # activity.
+    set macro_enables {}
     foreach name [dict keys $macros] {
         foreach pin [get_pins -of_objects [sta::find_instance $name] -filter "direction == input"] {
-            if {![sta::is_clock $pin]} { lappend macro_inputs $pin }
+            if {[regexp {_(MEN|WEN|REN)$} [get_property $pin lib_pin_name]]} { lappend macro_enables $pin }
         }
     }
-    set_power_activity -pins $macro_inputs -activity 0.0 -duty 0.0
-    puts "Shift activity: [llength $flop_outputs] flop outputs at 0.5 a cycle, [llength $gated] clock gates open, [llength $macro_inputs] SRAM inputs still"
+    set_power_activity -pins $macro_enables -activity 0.0 -duty 0.0
+    puts "Shift activity: [llength $flop_outputs] flop outputs at 0.5 a cycle, [llength $gated] clock gates open, [llength $macro_enables] SRAM enables held low"
 } else {
     # The testbench's workload gives the functional activity where it has been traced.
     set activity_file [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : "$out_dir/activity_workload.txt"}]

@@ -136,6 +136,7 @@ module input_path_tb;
       .rd_ready      (rd_ready[lane]),
       .rd_pending    (rd_pending[lane]),
       .bist          (bist),
+      .scan_en       (1'b0),
       .bist_fail     (bist_fail[lane])
     );
   end

@@ -81,6 +81,7 @@ module map_path_tb;
       .bist_end  (bist_end),
       .enable_rise (4'b0),
       .bist      (bist),
+      .scan_en   (1'b0),
       .bist_fail (bank_bist_fail[b]),
       .busy      (bank_busy[b])
     );
@@ -96,6 +97,7 @@ module map_path_tb;
     .out_ready  (queue_ready),
     .out_record (queue_record),
     .bist       (bist),
+    .scan_en    (1'b0),
     .bist_fail  (queue_bist_fail),
     .empty      (queue_empty),
     .busy       (queue_busy)

@@ -40,6 +40,7 @@ module state_store_tb;
     .enable_rise   (enable_rise),
     .bist_end      (bist_end),
     .bist          (bist),
+    .scan_en       (1'b0),
     .bist_fail     (bist_fail),
     .busy          (busy)
   );

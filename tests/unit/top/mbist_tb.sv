@@ -69,6 +69,7 @@ module mbist_tb;
 
   sram_2p_512x32 u_fifo_ram (
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .a_clk     (clk),
     .a_en      (a_en),
     .a_we      (a_we),
@@ -87,6 +88,7 @@ module mbist_tb;
 
   sram_1p_64x64 u_state_ram (
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .a_clk     (clk),
     .a_en      (s_en),
     .a_we      (s_we),
@@ -100,6 +102,7 @@ module mbist_tb;
 
   sram_1p_512x64 u_bank_ram (
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .a_clk     (clk),
     .a_en      (m_en),
     .a_we      (m_we),
