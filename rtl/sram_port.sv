@@ -10,6 +10,8 @@ module sram_port
   parameter logic BIT_MASK = 1'b1
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 en,
   input  logic                 we,
@@ -72,13 +74,18 @@ module sram_port
   end
 
   // Register the request
-  // These registers have no reset, as the wrapper ports have none. The owning
-  // unit holds en low through its reset, so the first gated edge loads a
-  // known request. A stale access left over from before a core reset lands
-  // in a word that the valid bits already discard.
-  always_ff @(posedge clk) begin
-    en_q <= next_en;
-    we_q <= next_we;
+  // The core reset clears the enables. This port's clock is gated, so its
+  // first edge after power-up or after a reset can come only once the other
+  // port has written the macro, and a request held from before would then
+  // write over that data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      en_q <= next_en;
+      we_q <= next_we;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -102,9 +109,11 @@ module sram_port
     assign wmask_q = '1;
   end
 
-  assign macro_men = en_q;
-  assign macro_wen = en_q && we_q;
-  assign macro_ren = en_q && !we_q;
+  // Deselect the macro while the scan chains shift
+  // The request registers are scan flops and carry pattern data in shift.
+  assign macro_men = en_q && !scan_en;
+  assign macro_wen = en_q && we_q && !scan_en;
+  assign macro_ren = en_q && !we_q && !scan_en;
   assign macro_addr = addr_q;
   assign macro_din = wdata_q;
   assign macro_bm = wmask_q;
