@@ -368,7 +368,7 @@ Engine context
 
 The context is 216 bits, stored at the end of every segment and loaded at
 the start of the next one. All zeros is the reset context, in which the
-engine skips bits until the first start code. Bits 215 to 199 are 0.
+engine skips bits until the first start code. Bits 215 to 203 are 0.
 
 .. list-table::
    :header-rows: 1
@@ -441,31 +441,31 @@ engine skips bits until the first start code. Bits 215 to 199 are 0.
        macroblock
    * - 112:105
      - Start code value of the unit
-   * - 125:113
-     - Macroblock address
-   * - 138:126
+   * - 126:113
+     - Macroblock address, at most 8,192
+   * - 139:127
      - First macroblock of the slice
-   * - 151:139
+   * - 153:140
      - End of the finished macroblocks (exclusive)
-   * - 152
+   * - 154
      - The slice has a first macroblock
-   * - 165:153
+   * - 168:155
      - End of the slice row (exclusive)
-   * - 178:166
+   * - 182:169
      - End of the finished macroblocks of earlier slices
-   * - 185:179
+   * - 189:183
      - Coefficient index
-   * - 186
+   * - 190
      - The unit has given its error record
-   * - 187
+   * - 191
      - A slice is in progress
-   * - 188
+   * - 192
      - The slice belongs to a picture with an open map region
-   * - 196:189
+   * - 200:193
      - Picture number, modulo 256
-   * - 197
+   * - 201
      - A picture has been counted
-   * - 198
+   * - 202
      - The last sequence header was parsed without a fault
 
 The parse state values are 0 skip, 1 done, 2 trailing bits, 3 second step of

@@ -88,6 +88,7 @@ module lane_mpeg2
   localparam logic [1:0] CHROMA_420 = 2'd1;
   localparam logic [1:0] CHROMA_422 = 2'd2;
   localparam logic [12:0] NO_ADDRESS = 13'h1FFF;
+  localparam logic [13:0] PAST_LAST = 14'(MB_LIMIT);
 
   // Parse context, bits 112:0 of the engine context
   typedef struct packed {
@@ -133,7 +134,7 @@ module lane_mpeg2
     logic [5:0]  state;
   } parse_context_t;
 
-  // Tracking context, bits 197:113 of the engine context
+  // Tracking context, bits 201:113 of the engine context
   typedef struct packed {
     logic        any_picture;
     logic [7:0]  picture;
@@ -141,12 +142,12 @@ module lane_mpeg2
     logic        in_slice;
     logic        faulted;
     logic [6:0]  coef_index;
-    logic [12:0] earlier_end;
-    logic [12:0] row_end;
+    logic [13:0] earlier_end;
+    logic [13:0] row_end;
     logic        has_first;
-    logic [12:0] finished_end;
+    logic [13:0] finished_end;
     logic [12:0] slice_first;
-    logic [12:0] mb_address;
+    logic [13:0] mb_address;
   } track_context_t;
 
   localparam int PARSE_BITS = $bits(parse_context_t);
@@ -1284,9 +1285,14 @@ module lane_mpeg2
 
   assign saturated_row_start = (event_reg.row_start > 16'd8191) ? 14'd8191 : event_reg.row_start[13:0];
   assign row_end_sum = saturated_row_start + {5'd0, parse.mb_width};
-  assign address_sum = {1'b0, track.mb_address} + {8'd0, event_reg.increment} - 14'd1;
-  assign escape_sum = {1'b0, track.mb_address} + 14'd33;
+  assign address_sum = track.mb_address + {8'd0, event_reg.increment} - 14'd1;
+  assign escape_sum = track.mb_address + 14'd33;
   assign coef_position = (event_reg.coef_first ? 7'd0 : track.coef_index) + {1'b0, event_reg.run};
+
+  // Give addresses past 0x1FFF as 0x1FFF in a record
+  function automatic logic [12:0] record_address(input logic [13:0] address);
+    return address[13] ? NO_ADDRESS : address[12:0];
+  endfunction
 
   always_comb begin
     track_next = track;
@@ -1307,31 +1313,32 @@ module lane_mpeg2
         track_next.picture = track.picture + {7'd0, track.any_picture};
       end
       if (event_reg.picture_reset) begin
-        track_next.earlier_end = 13'd0;
+        track_next.earlier_end = 14'd0;
       end
       if (event_reg.slice_begin) begin
         track_next.in_slice = 1'b1;
         track_next.slice_map = event_reg.slice_map;
         track_next.has_first = 1'b0;
-        track_next.mb_address = saturated_row_start[12:0];
-        track_next.row_end = row_end_sum[13] ? NO_ADDRESS : row_end_sum[12:0];
+        track_next.mb_address = saturated_row_start;
+        track_next.row_end = row_end_sum;
       end
 
       // Check and apply the parse events of a slice
       if (!track.faulted && !event_reg.fault) begin
+        // Clamp escapes at 8,192, past every picture, so that the address cannot wrap
         if (event_reg.escape) begin
-          track_next.mb_address = escape_sum[13] ? NO_ADDRESS : escape_sum[12:0];
+          track_next.mb_address = (escape_sum > PAST_LAST) ? PAST_LAST : escape_sum;
         end
         if (event_reg.increment_valid) begin
-          if (address_sum >= {1'b0, track.row_end} ||
-              (!track.has_first && address_sum < {1'b0, track.earlier_end}) ||
-              (track.has_first && event_reg.skip_forbidden && address_sum != {1'b0, track.finished_end})) begin
+          if (address_sum >= track.row_end ||
+              (!track.has_first && address_sum < track.earlier_end) ||
+              (track.has_first && event_reg.skip_forbidden && address_sum != track.finished_end)) begin
             track_fault = 1'b1;
             track_code = ERR_MB_ADDRESS;
-            track_address = address_sum[13] ? NO_ADDRESS : address_sum[12:0];
+            track_address = record_address(address_sum);
           end else begin
-            track_next.mb_address = address_sum[12:0];
-            track_next.finished_end = address_sum[12:0];
+            track_next.mb_address = address_sum;
+            track_next.finished_end = address_sum;
             if (!track.has_first) begin
               track_next.has_first = 1'b1;
               track_next.slice_first = address_sum[12:0];
@@ -1345,18 +1352,18 @@ module lane_mpeg2
           if (coef_position > 7'd63) begin
             track_fault = 1'b1;
             track_code = ERR_RUN;
-            track_address = track.mb_address;
+            track_address = record_address(track.mb_address);
           end else if (event_reg.level_bad) begin
             track_fault = 1'b1;
             track_code = ERR_LEVEL;
-            track_address = track.mb_address;
+            track_address = record_address(track.mb_address);
           end else begin
             track_next.coef_index = coef_position + 7'd1;
           end
         end
         if (event_reg.mb_done) begin
-          track_next.mb_address = track.mb_address + 13'd1;
-          track_next.finished_end = track.mb_address + 13'd1;
+          track_next.mb_address = track.mb_address + 14'd1;
+          track_next.finished_end = track.mb_address + 14'd1;
         end
       end
 
@@ -1364,16 +1371,16 @@ module lane_mpeg2
       if (event_reg.fault && (event_reg.prologue || !track.faulted || event_reg.unit_begin)) begin
         track_fault = 1'b1;
         track_code = event_reg.fault_code;
-        track_address = event_reg.fault_in_slice ? track_next.mb_address : NO_ADDRESS;
+        track_address = event_reg.fault_in_slice ? record_address(track_next.mb_address) : NO_ADDRESS;
       end
 
       // End the slice at a fault, at its end or at a discontinuity
       if ((track_fault || event_reg.slice_end || event_reg.discontinuity) &&
           track_next.in_slice && !track.faulted) begin
         clear_valid = track_next.slice_map && track_next.has_first &&
-                      (track_next.finished_end > track_next.slice_first);
+                      (track_next.finished_end > {1'b0, track_next.slice_first});
         clear_first = track_next.slice_first;
-        clear_last = track_next.finished_end - 13'd1;
+        clear_last = 13'(track_next.finished_end - 14'd1);
         if (track_next.has_first) begin
           track_next.earlier_end = track_next.finished_end;
         end
