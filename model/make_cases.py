@@ -474,6 +474,22 @@ def lone_error_case():
     return case
 
 
+def full_size_case():
+    case = Case("mpeg2_full_size", "MPEG-2 pictures of 8,192 macroblocks: "
+                "one whose map must come out clear, and faults at and past "
+                "the last macroblock")
+    per_stream = {0: split(0, join(mpeg2_cases.full_size_clean(90))),
+                  1: split(1, join(mpeg2_cases.full_size_faults(91)))}
+    case.chunks = interleave(per_stream, 1)
+    case.standards = {0: MPEG2, 1: MPEG2}
+    case.notes = {0: "MPEG-2 2048x1024, one I picture with every macroblock "
+                     "coded in the fewest bits, then a picture start code",
+                  1: "MPEG-2 2048x1024, three P pictures with faults in the "
+                     "last row"}
+    check_clean(case, {0: per_stream[0]})
+    return case
+
+
 def fairness_case():
     case = Case("fairness", "Map records of two banks that wait together "
                 "at the report port")
@@ -644,7 +660,8 @@ def bitplane_reuse_case():
 
 
 BUILDERS = [small_case, errors_mpeg2_case, errors_vc1_case, ordering_case,
-            workload_case, tables_case, lone_error_case, fairness_case,
+            workload_case, tables_case, lone_error_case, full_size_case,
+            fairness_case,
             hops_case, crossbar_case, vc1_escapes_case,
             vc1_escapes_lane_case, bitplane_reuse_case]
 

@@ -1,7 +1,8 @@
 """MPEG-2 streams of the test cases"""
 
-from model.mpeg2_writer import FRAME, Fault, Mpeg2Config, Mpeg2Writer, \
-    SEQUENCE_END
+from model.bitstream import BitWriter
+from model.mpeg2_writer import FRAME, PICTURE, Fault, Mpeg2Config, \
+    Mpeg2Writer, SEQUENCE_END
 from model.units import Unit, join
 
 SMALL = dict(width=176, height=32, gop="IPB")
@@ -198,3 +199,75 @@ def overflow_streams(offset=0):
         ("RUN from every entry of DCT table one",
          join(writer(312 + offset, intra_vlc_format=1, **tall).stream(1))),
     ]
+
+
+FULL_SIZE = dict(width=2048, height=1024, f_code=1)
+# Intra macroblock whose six blocks have DC size 0 and no coefficient
+INTRA_MACROBLOCK = "1" + "10010" * 4 + "0010" * 2
+# Forward macroblock with a zero vector and no coded block
+FORWARD_MACROBLOCK = "001" + "1" + "1"
+
+
+def full_size_slice(source, row, steps, macroblock, trailing=False):
+    """One slice of the given row: a macroblock after each increment of
+    steps, so that an increment above 1 skips, and an increment of 34 or
+    more has escapes."""
+    bits = BitWriter()
+    bits.put_field(source.config.quantiser, 5)
+    bits.put(0, 1)
+    for increment in steps:
+        source.put_increment(bits, increment)
+        bits.put_code(macroblock)
+    if trailing:
+        # Set a bit past the 23 zeros that end the macroblocks
+        bits.put(0, 23)
+        bits.align_zero()
+        bits.put(0x80, 8)
+    bits.align_zero()
+    return Unit(row + 1, bits.to_bytes(), "slice")
+
+
+def full_size_picture(source, coding_type, slices):
+    f_code = [15, 15, 15, 15]
+    if coding_type == 2:
+        f_code[0] = f_code[1] = source.config.f_code
+    picture = dict(structure=FRAME, f_code=f_code, frame_pred_frame_dct=1)
+    units = [source.picture_header(coding_type),
+             source.picture_coding_extension(picture)]
+    return units + slices
+
+
+def full_size_clean(seed):
+    """A 2048x1024 I picture (8,192 macroblocks, the largest legal) with
+    every macroblock coded in the fewest bits, ended by the next picture
+    start code."""
+    source = writer(seed, gop="I", **FULL_SIZE)
+    width = source.config.mb_width()
+    units = [source.sequence_header(), source.sequence_extension()]
+    slices = [full_size_slice(source, row, [1] * width, INTRA_MACROBLOCK)
+              for row in range(source.config.mb_height())]
+    units += full_size_picture(source, 1, slices)
+    units.append(Unit(PICTURE, b"", "picture header"))
+    return units
+
+
+def full_size_faults(seed):
+    """P pictures of 2048x1024 with faults at the end of the last row: a
+    macroblock after 8,191, four escapes that take the first macroblock
+    past 8,191, trailing bits after 8,191, and a slice that starts below
+    the end of an earlier one that finished at 8,192."""
+    source = writer(seed, gop="P", **FULL_SIZE)
+    width = source.config.mb_width()
+    last_row = source.config.mb_height() - 1
+    forward = FORWARD_MACROBLOCK
+    units = [source.sequence_header(), source.sequence_extension()]
+    units += full_size_picture(source, 2, [
+        full_size_slice(source, last_row, [1, width - 1, 1], forward)])
+    units += full_size_picture(source, 2, [
+        full_size_slice(source, last_row, [133], forward)])
+    units += full_size_picture(source, 2, [
+        full_size_slice(source, last_row, [1, width - 1], forward,
+                        trailing=True),
+        full_size_slice(source, last_row, [width], forward)])
+    units.append(Unit(PICTURE, b"", "picture header"))
+    return units

@@ -1528,9 +1528,12 @@ module orthoclase_sed_tb;
       "workload": test_workload();
       "vc1_escapes": test_vc1_escapes();
       "idle": test_idle();
+      // Reset before the full-size case, so that no timeout or picture number carries over
       "errors_mpeg2": begin
         run_case("errors_mpeg2", 1'b1, 0, 0);
         run_case("lone_error", 1'b1, 0, 0);
+        initial_reset();
+        run_case("mpeg2_full_size", 1'b1, 0, 0);
       end
       "tables": run_case("tables", 1'b1, 0, 0);
       // Both VC-1 cases in one run, with a reset between them so that each starts from a cleared block
