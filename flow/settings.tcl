@@ -62,7 +62,7 @@ set horizontal_pitch 0.42
 set channel_track_share 0.5
 set zone_density $target_utilization
 set region_density_limit 0.70
-set region_density_target 0.695
+set region_density_target 0.70
 set macro_halo 4.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
