@@ -189,9 +189,11 @@ equivalence: final
 # The sign-off command runs first; the project's own checks then all run (make -k), and the target
 # fails when the command fails or any own check fails.
 SIGNOFF_JOBS ?= 8
+# Extra options of the sign-off command, such as --record after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 signoff: gds views
-	status=0; signoff run signoff/orthoclase_sed.toml -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	status=0; signoff run signoff/orthoclase_sed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	$(MAKE) -k scan-sim reset-xcheck physical-checks model-check || status=1; \
 	exit $$status
 

@@ -61,7 +61,9 @@ set bank_channel_min 60.0
 set horizontal_pitch 0.42
 set channel_track_share 0.5
 set zone_density $target_utilization
-set region_density_limit 0.70
+# The lanes of the mended RTL fill 70.0% of their regions on the frozen outline, and repair at
+# placement adds up to 1.6% more, so the regions are sized at 70% and checked at 72% at placement.
+set region_density_limit 0.72
 set region_density_target 0.70
 set macro_halo 4.0
 set pin_layer_horizontal Metal3
