@@ -320,7 +320,8 @@ def ordering_case():
 
 def close_pending_case():
     case = Case("close_pending", "Timeouts and disables of pictures whose "
-                "payload stops before their structure is known")
+                "payload stops before their structure is known, and field "
+                "pictures in the last map bank")
     delay_stream = STREAMS - 1
     case.disabled[delay_stream] = MPEG2
     case.notes[delay_stream] = "Disabled; its beats only carry idle gaps"
@@ -387,6 +388,18 @@ def close_pending_case():
     for stream in (8, 9):
         case.disables[stream] = len(chunks)
     chunks += delay_chunks(delay_stream, 1000)
+
+    # Field pictures, whose field height follows the open, in the last bank
+    fields = {12: vc1_cases.writer(85, interlace=1, field_pictures=True,
+                                   refdist_flag=1, gop="IP").stream(2),
+              13: mpeg2_cases.writer(86, gop="IP", progressive_sequence=0,
+                                     field_pictures=True).stream(2)}
+    case.standards[12] = VC1
+    case.notes[12] = "Field pairs I/I and P/P after the other streams"
+    case.standards[13] = MPEG2
+    case.notes[13] = "Field pictures I and P after the other streams"
+    chunks += interleave({stream: split(stream, join(units))
+                          for stream, units in fields.items()}, 4)
     case.chunks = chunks
     return case
 
