@@ -301,3 +301,116 @@ so the draw was not run again after this change. The counts above are
 therefore both before and after. Survivors 31 and 108 stay as the kind of
 change that a port-level bench cannot see, and survivor 13 waits for the
 bitplane fault to be mended.
+
+Mutants after the RTL mends
+---------------------------
+
+The sign-off run of the lock, design, bench, mutants and coverage checks
+was made again on the RTL with the six mends (the SRAM request enables
+cleared by the core reset and held off in scan shift, the 14-bit MPEG-2 end
+addresses, the two repeated slice header mends, the opens at the start code
+and the register port's reset synchronizer). All five checks passed. The
+mutants took 2,066 s. Of the draw over all modules 86.7% were caught, and
+75.0% of the control draw, both by the design's own bench alone. 19
+mutants were set aside and redrawn under the rule for changes that touch
+only a RAM's idle pins, unused reads or word order, or scan mode.
+
+Mutant 3 was run alone with the new case in the sign-off run's own mutant
+bench (``+signoff_mutant=3``). The other survivors are argued from the RTL,
+and "reasoning" again marks an argument that no proof of this project has
+checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Draw
+     - Change
+     - Caught by
+   * - 3
+     - all
+     - rtl/map_bank.sv:184, bank 3: the field height write
+       (``height[local_stream] <= op_last[7:0]``) for local stream 0
+       inverted
+     - Ordering run, case close_pending: VC-1 field pairs on stream 12 and
+       MPEG-2 field pictures on stream 13 at once. No case had a field
+       picture in bank 3 before. The mutant gives stream 12 a map of 11 x 1
+       where 11 x 2 is expected.
+   * - 10
+     - all
+     - rtl/vc1_bitplane.sv:77, lane 2: bit 3 of the Rowskip arm of
+       ``skip_rows`` held at 0
+     - None. Equivalent (reasoning): ``skip_rows`` is read only after the
+       column flags of a Norm-6 or Diff-6 plane, where ``six_mode`` holds,
+       so ``imode`` is not Rowskip and that arm is never the one selected.
+       A Rowskip plane takes its row count from ``height`` in the mode step.
+   * - 11
+     - all
+     - rtl/lane_mpeg2.sv:1164, lane 2: bit 1 of the parse context held at 0
+       where ``next_component`` ends with ``mv_component`` set
+     - None. Equivalent (reasoning and experiment), as mutant 10 of
+       mutants-5: the surviving copy is the one after DUAL_PRIME, which
+       always goes on to CBP or MB_ADDRESS, whose bit 1 is already 0.
+   * - 31
+     - all
+     - rtl/clock_enable_hold.sv:22, front gate: ``|history_q`` inverted
+     - None. Equivalent (reasoning), as in mutants-5: the mutant changes
+       the front clock gate alone, and the edges that it gates or lets
+       through come while every scanner register holds its own value.
+   * - 93
+     - control
+     - rtl/lane_mpeg2.sv:1234, lane 0: ``new_row`` written in every cycle
+     - None. Equivalent (reasoning), as in mutants-5: ``new_row_next``
+       differs from ``new_row`` only in SLICE_A, whose step writes the right
+       row before SLICE_SETUP reads it.
+   * - 100
+     - control
+     - rtl/sram_port.sv:116, port B of lane 0's slice FIFO: ``macro_ren``
+       held at 1
+     - None. Equivalent (reasoning). Port B writes only for BIST, and the
+       macro then also puts the written word on its read data. A BIST read
+       is captured in ``rdata_q`` at the edge at which a following write
+       changes that output, so its compare is unchanged, and the lane takes
+       read data only three cycles after a read of its own, which BIST
+       never overlaps because it starts only on an idle block. With
+       ``scan_en`` high the macro is deselected.
+   * - 108
+     - control
+     - rtl/map_bank.sv:238, bank 3: ``map_valid`` never set
+     - None. Changes timing only (reasoning), as in mutants-5: every open
+       then fills a region that already holds all ones, 128 cycles that the
+       specification leaves free.
+   * - 109
+     - control
+     - rtl/map_bank.sv:74, bank 0: ``open_bad`` held at 0
+     - None. Equivalent (reasoning), because no input reaches it. The
+       engines send the width and height of an open in 8 bits, and refuse
+       sizes over 8,192 macroblocks at the sequence header or entry point,
+       before any open. The opens at the start code take the same checked
+       sizes.
+   * - 110
+     - control
+     - rtl/lane_vc1.sv:1454, lane 3: the ``step && transient`` branch skipped
+       for ``block_end``
+     - None. Equivalent (reasoning), as in mutants-5: ``block_end`` is set
+       only when ``advance`` is high, which needs ``transient`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - mutants-5
+     - After the mends
+   * - All modules
+     - 26 of 30
+     - 27
+     - 26
+   * - Control logic
+     - 14 of 20
+     - 16
+     - 15
+
+The draw was not run again after the new case. Mutant 3 fails the ordering
+run in the sign-off run's mutant bench, so that draw would have 27 of 30
+over all modules. The other eight survivors have no port-level test.
