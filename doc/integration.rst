@@ -7,26 +7,18 @@ cells on an outline of 2445.12 x 1848.42 um. You place it as a macro, feed
 it from the chip's TopMetal2 grid through its TopMetal1 supply taps, and
 time it at chip level with its timing models.
 
-This guide describes release 1.0 (commit ``f426254``). Its layout, rebuilt
-from a clean checkout, is identical to that of run l4-route-18, and sign-off
-runs l4-signoff-4 and l4-signoff-5 judged it with SIGNOFF PASS. Layout
-figures are those of l4-route-18 unless a table names another run. Open
-items of the project's own checks are listed at the end of this guide.
+This guide describes the block as the current RTL defines it. Its layout
+figures are those of release 1.0 (commit ``f426254``), the last layout that
+sign-off passed: rebuilt from a clean checkout, it is identical to that of
+run l4-route-18, and sign-off runs l4-signoff-4 and l4-signoff-5 judged it
+with SIGNOFF PASS. Layout figures are those of l4-route-18 unless a table
+names another run.
 
-Release 1.0 reads a VC-1 bitplane wrongly in a picture one macroblock row
-high (see the open items). The bitplane ECO's layout (run eco-3, built by
-``make eco-layout``) is the same block with that fault fixed: 64 cells are
-added in free sites and the repair after them resizes and moves logic
-cells, while the outline, the pins, the supply taps, the power grid, the
-scan chains, the registers and the clock tree stay as they are, as the
-sign-off frozen check of run eco-signoff-1 confirms. That run passed 31
-checks and failed one, record, since the ECO's configuration had no
-recorded figures yet, so the ECO's layout is not signed off until a full
-run passes. Every table of this guide holds for it: its clock tree check gives the same arrivals to within
-0.01 ns (core_clk at the slow corner 2.237 / 2.465 / 2.805 ns, skew
-0.568 ns), its timing model matches flat timing to within 3.2 ps, and its
-drops are those of l4-route-18 to within 0.04 mV. Take its views from
-``make eco-views``, which writes them into ``build/eco/layout/views/``.
+The RTL has since been mended (the one-row VC-1 bitplane fault and six
+other defects, listed with the open items at the end of this guide). Release
+1.0 has those defects. The layout of the mended RTL (run mend-route-1) keeps
+the outline, the pins and the supply taps, but it misses setup and is not
+signed off, so no layout of the mended RTL can be taken yet.
 
 Outline and placement
 ---------------------
@@ -600,15 +592,21 @@ project's own checks and bench runs, with their figures.
        1,280 and 320 Mb/s
      - None at the rated load. The margin is smaller on escape-dense VC-1
        content
-   * - One-row VC-1 bitplane pictures
-     - bench run ``bitplanes`` fails on release 1.0, 26 record mismatches;
-       it passes on the RTL and both netlists of the bitplane ECO (run
-       eco-signoff-1, which failed only its record check, so the ECO's
-       layout is not signed off yet)
-     - A Norm-6 bitplane in a VC-1 picture one macroblock row high is read
-       with the previous plane's skip decisions. The rest of that picture
-       header is then parsed out of step, and false errors are reported.
-       Use the ECO's layout once a full sign-off run passes it
+   * - Defects of release 1.0
+     - seven bench tests fail on release 1.0's RTL and pass on the mended
+       RTL (run record *RTL mends after release 1.0*)
+     - A one-row Norm-6 or Diff-6 VC-1 bitplane is read with the previous
+       plane's skip decisions; the first segment through a lane can be
+       overwritten after power-up; an MPEG-2 picture of exactly 8,192
+       macroblocks reports its last macroblock; a fault in a repeated VC-1
+       slice header keeps the macroblock layer on or carries a wrong
+       address; a disable or timeout before a picture's map open loses its
+       map record; and a core reset close to a ``reg_clk`` edge can hang
+       the register port or mix two transfers
+   * - Layout of the mended RTL
+     - run mend-route-1: the lanes fill 71.1% and 70.1% of their regions
+       at placement, and setup misses in the flow's routed reading
+     - No signed-off layout has the mends yet
 
 These were not checked at all: metal density and fill, since the sign-off
 command does not check density; scan test patterns and their fault coverage;
