@@ -114,6 +114,15 @@ gds: final
 picture: final
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def runs/layout.png --run "$(RUN)" $(addprefix --lef ,$(GDS_LEFS))
 
+# A routed stage's database as DEF and netlist (make stage-def STAGE=eco), for a picture or a check of a
+# layout whose later stages have not ended
+.PHONY: stage-def stage-picture
+stage-def:
+	STAGE=$(STAGE) $(LAYOUT) scripts/stage_def.tcl
+
+stage-picture: stage-def
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(STAGE).def runs/layout.png --run "$(RUN)" $(addprefix --lef ,$(GDS_LEFS))
+
 check-floorplan: place
 	python3 scripts/floorplan_check.py $(BUILD)/place.def $(BUILD)/floorplan.rpt flow/settings.tcl
 
