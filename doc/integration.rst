@@ -17,8 +17,10 @@ names another run.
 The RTL has since been mended (the one-row VC-1 bitplane fault and six
 other defects, listed with the open items at the end of this guide). Release
 1.0 has those defects. The layout of the mended RTL (run mend-route-1) keeps
-the outline, the pins and the supply taps, but it misses setup and is not
-signed off, so no layout of the mended RTL can be taken yet.
+the outline and the supply taps, and its pin placement moved some ports
+along their edges, so the pin tables below hold for release 1.0 alone. It
+misses setup and is not signed off, so no layout of the mended RTL can be
+taken yet.
 
 Outline and placement
 ---------------------

@@ -571,6 +571,73 @@ over capacity in the route check. The
      - 0
      - 1.98
      - `Bitplane ECO <eco_bitplane.rst>`_
+   * - bp-route-1
+     - RTL of release 1.0 with the bitplane fix taken in as in the ECO's
+       patch (commit 6fff274); core sized from the netlist
+     - routed repair; stopped there
+     - -0.27 (slow wires)
+     - -44.5
+     - +0.067
+     - not recorded
+     - not recorded
+     - not recorded
+     - `RTL mends after release 1.0 <rtl_mends.rst>`_
+   * - bp-route-2
+     - the bitplane step's skip groups decided in the mode cycle's own
+       branch (commit 9ff96a9); core sized from the netlist, a die of
+       2450.9 x 1852.2 um over the area limit
+     - detailed route; stopped at its eighth iteration with 4,523
+       violations
+     - -0.91 (global routes, after repair)
+     - not recorded
+     - +0.08
+     - 36,162 edges before repair, 830 short of free tracks
+     - not run
+     - not recorded
+     - `RTL mends after release 1.0 <rtl_mends.rst>`_
+   * - mend-place-1
+     - every mend (commit 7d028e5), frozen outline
+     - floorplan; stopped, lane_pair_0 at 70.0% of its region over the
+       69.5% target
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.93 (expected)
+     - `RTL mends after release 1.0 <rtl_mends.rst>`_
+   * - mend-place-2
+     - as mend-place-1, regions sized at 70%
+     - placement; floorplan check failed, regions at 71.1% and 70.1%
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1.93
+     - `RTL mends after release 1.0 <rtl_mends.rst>`_
+   * - mend-place-3
+     - as mend-place-1 on a 2463.36 x 1810.62 um core (1.36:1), not kept
+     - placement; floorplan check failed, aspect 1.361 and lane_pair_0 at
+       70.1%
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1.94
+     - `RTL mends after release 1.0 <rtl_mends.rst>`_
+   * - mend-route-1
+     - as mend-place-2, regions checked at 72% (commit e83c29b)
+     - routed repair; supply relief stopped, since its route left 1,330 violations; sign-off partial mend-partial-1 (crossings pass; slack, electrical fail)
+     - -0.58 (slow wires); -1.31 (sign-off), lanes -0.48
+     - -200.7
+     - +0.052 (both corners' wires); +0.063 (sign-off)
+     - 33,499 edges over the adjusted capacity before repair, none short of
+       free tracks
+     - 154
+     - 1.99
+     - `RTL mends after release 1.0 <rtl_mends.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

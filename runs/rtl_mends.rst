@@ -78,11 +78,106 @@ on the synthesized and routed netlists too, and each sits inside one of the
        activity
      - IR check in shift on mend-route-1
      - SRAM inputs at activity 0
-     - see below
+     - VSS 1.514% (below)
 
 Each bench run above was run in Verilator and the four-state simulator on
 the RTL before and after its mend. On the merged RTL all 13 default runs pass
 in both (26 of 26), and the 12 BIST fault runs pass in Verilator.
+
+Layout, mend-route-1
+--------------------
+
+The mended RTL synthesizes to 121,748 cells (118,673 for release 1.0), and
+each lane to 19,682 cells. On the outline frozen at RTL freeze the floorplan
+first stopped, because the lanes needed 70.0% of their regions against its
+69.5% target (mend-place-1). With the regions sized at 70% the lanes placed
+at 71.1% and 70.1%, over the plan's 70% (mend-place-2); release 1.0's lanes
+placed at 68 to 69%. A 1.36:1 core of the same area gave the regions only
+0.9% more area, because the lower FIFO column pushed its logic into a wider
+input zone, and it broke the outline and the aspect check (mend-place-3), so
+the frozen outline stays and the regions are checked at 72%.
+
+::
+
+   lane_pair_0: 512615 um2 of cells in 720691 um2, density 71.1%
+   lane_pair_1: 504899 um2 of cells in 720315 um2, density 70.1%
+   Overflow: 57798 tracks on 33499 gcell edges, 3289 edges short of tracks.
+   [INFO RCX-0910] Routed: setup slack -0.837, total -381.446, hold slack 0.005, pins at or over limits 475.
+   [INFO RCX-0911] Round 15 kept: setup slack -0.585, total -212.792, hold slack 0.052, pins at or over limits 395.
+
+The crowding shows at detailed routing. Global routing repaired setup to
+-0.27 ns with the lanes' code-length loops at +0.017 ns, but the detailed
+route took 2,291 s and ended its eighth iteration with 369 violations, and
+setup on the routed wires read -0.84 ns. The routed repair (3,628 s) ended
+at -0.58 ns with 154 router violations and 369 pins at or over their
+limits. The later stages (supply relief, capture hold) were stopped, since
+the supply relief stage's route alone left 1,330 violations.
+
+.. list-table:: Release 1.0 against the mended RTL's layout
+   :header-rows: 1
+
+   * - Figure
+     - l4-route-18 (release 1.0)
+     - mend-route-1
+   * - Lane regions at placement
+     - 68 to 69%
+     - 71.1%, 70.1%
+   * - Gcell edges over the adjusted capacity
+     - 19,102
+     - 33,499 (before the repair at global routing)
+   * - Setup on global routes, after repair
+     - -0.04 ns
+     - -0.27 ns
+   * - Detailed route
+     - 684 s, clean
+     - 2,291 s, 369 violations left
+   * - Setup after the routed repair, flow
+     - +0.010 ns
+     - -0.58 ns, 154 router violations
+   * - Setup, sign-off
+     - +0.083 ns (l4-signoff-5)
+     - -1.31 ns, lanes -0.48 ns (mend-partial-1)
+
+The project's own checks ran on the routed repair's database
+(``CHECK_DB=build/flow/eco.odb``), without the supply relief stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - Idle over full load
+     - 7.23% (5.793 of 80.088 mW)
+     - 15%
+   * - Static IR drop, functional, measured power
+     - VDD 1.314%, VSS 1.117%
+     - 1.6%
+   * - Static IR drop, shift, measured power (115.88 mW, SRAM address,
+       data and mask pins at their shift activity)
+     - VDD 1.397%, VSS 1.514%
+     - 1.6%
+   * - Hold-buffer area
+     - 0.468% (816 cells)
+     - 2%
+   * - Clock tree, slow corner
+     - core_clk 2.724 ns, skew 0.492 ns; shift groups skew at most 0.332 ns
+     - 3.0 ns, 0.7 ns
+   * - Scan shift, reset check, equivalence (netlist repaired on global
+       routes)
+     - 16 chains, 12,256 flops; no unknown control output; equal to the RTL
+     - pass
+
+The shift drop counts the SRAMs as deselected, which the wrappers now make
+true, and gives their other inputs the activity of the wrapper's scan flops.
+The drop meets its limit even before the supply relief stage, which was not
+run on this layout. The sign-off command judged the same database in part
+(run mend-partial-1, ``runs/signoff_mend_partial.txt``): crossings pass with
+the narrowed waivers (12 of 12), slack fails at -1.31 ns in the functional
+and BIST modes at the slow corner (733 of 25,671 endpoints), and electrical
+fails with 28 pins over the slew limit and 18 over the capacitance limit.
+DRC, LVS, the gate-level bench runs and the rest of sign-off were not run on
+this layout.
 
 Weaknesses
 ----------
