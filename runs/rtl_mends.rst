@@ -105,6 +105,42 @@ the frozen outline stays and the regions are checked at 72%.
    [INFO RCX-0910] Routed: setup slack -0.837, total -381.446, hold slack 0.005, pins at or over limits 475.
    [INFO RCX-0911] Round 15 kept: setup slack -0.585, total -212.792, hold slack 0.052, pins at or over limits 395.
 
+The lane's growth is spread over the mends. Synthesis of each step, read
+from the floorplan's unit table (cells of one lane, and their area expected
+at placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - RTL
+     - Lane cells
+     - Lane area (um2)
+   * - f426254
+     - release 1.0
+     - 19,125
+     - 244,904
+   * - 9ff96a9
+     - with the bitplane fix
+     - 19,469
+     - 248,037
+   * - ca8bc24
+     - and the map open at the start code
+     - 19,743
+     - 251,270
+   * - b10565b
+     - and the repeated slice header mends
+     - 19,600
+     - 249,120
+   * - 7d028e5
+     - and the SRAM, register port and 14-bit address mends (every mend)
+     - 19,682
+     - 251,678
+
+A step that shrinks the lane shows that synthesis moves the lane's area by
+about 1% from one netlist to the next, so the table does not price each
+mend exactly.
+
 The crowding shows at detailed routing. Global routing repaired setup to
 -0.27 ns with the lanes' code-length loops at +0.017 ns, but the detailed
 route took 2,291 s and ended its eighth iteration with 369 violations, and
