@@ -129,11 +129,11 @@ at placement):
      - 19,743
      - 251,270
    * - b10565b
-     - and the repeated slice header mends
+     - and the register port and repeated slice header mends
      - 19,600
      - 249,120
    * - 7d028e5
-     - and the SRAM, register port and 14-bit address mends (every mend)
+     - and the SRAM wrapper and 14-bit address mends (every mend)
      - 19,682
      - 251,678
 
