@@ -231,11 +231,7 @@ cases:
 signoff-bench:
 	signoff run signoff/orthoclase_sed.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# Continuous integration: model, bench sign-off, the flow at full size through global routing with its
-# floorplan and route checks, early sign-off, and the gate-level checks and equivalence on the netlist
-# repaired on global routes
-# The detailed route and the repairs after it take about two hours on the layout of the mended RTL,
-# which is not closed, so CI leaves them to make flow.
-ci: model-test signoff-bench check-floorplan check-route early
-	$(MAKE) NETLIST=$(BUILD)/grt.v scan-sim reset-xcheck
-	$(EQUIVALENCE) $(BUILD)/grt.v signoff/pending
+# Continuous integration: model, bench sign-off, the flow at full size through detailed routing and the
+# repairs on the routed database with their checks, early sign-off, and the gate-level checks and
+# equivalence on the routed netlist
+ci: model-test signoff-bench flow early scan-sim reset-xcheck equivalence

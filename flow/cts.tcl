@@ -100,6 +100,8 @@ foreach name $test_clock_ports {
     set pending [list $port_net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
+        # Placement kept these nets from repair; they are rebuilt here
+        $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]

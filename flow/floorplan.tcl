@@ -214,9 +214,11 @@ foreach height $channel_heights pattern $tier_patterns {
 lassign [macro_size $error_queue] queue_width queue_height
 
 # Size the logic zones from the cells they hold
-# FIFO wrapper logic that does not fit its channel at zone density spills beside the column, write
-# logic to the input side and read logic into a gap east of the column.
-set fifo_room [expr {$fifo_pairs * $fifo_channel * $fifo_width * $zone_density}]
+# FIFO wrapper logic that does not fit its channel spills beside the column, write logic to the input
+# side and read logic into a gap east of the column. The FIFO channels and the free rows of the column
+# are filled to the lane-pair regions' density, like the input zone, so that the lane zone gets the
+# width that a lower density there would take from it.
+set fifo_room [expr {$fifo_pairs * $fifo_channel * $fifo_width * $region_density_target}]
 set fifo_spill [expr {max(0.0, [units_area {u_slice_fifo$}] - $fifo_room)}]
 set input_area [expr {[units_area {^u_(scanner|dispatcher|reg_port|csr|mbist_ctrl)$}] + $fifo_spill / 2}]
 
@@ -225,7 +227,7 @@ set input_area [expr {[units_area {^u_(scanner|dispatcher|reg_port|csr|mbist_ctr
 # which block every vertical routing layer below Metal5.
 set queue_rows [expr {[row_ceil $queue_height] + ceil([units_area {^u_error_queue$}] / ($queue_width * $zone_density) / $row_height) * $row_height + $macro_halo}]
 set column_free [expr {$fifo_width * ($core_height - $queue_rows - $lanes * [row_ceil $fifo_height] - $fifo_pairs * ($fifo_channel + 2 * $macro_halo))}]
-set input_rest [expr {max(0.0, $input_area - $column_free * $zone_density)}]
+set input_rest [expr {max(0.0, $input_area - $column_free * $region_density_target)}]
 # The input zone and the read gap are packed like the lane-pair regions, so that the lanes, whose
 # density at placement moved by 1% from run to run with repair, keep 1% under the regions' limit.
 set input_zone_width [expr {max($input_zone_min, ceil($input_rest / ($core_height * $region_density_target) / $site_width) * $site_width)}]

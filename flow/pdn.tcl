@@ -28,7 +28,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -spacing $strap_tm1_spacing \
-    -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2}] -extend_to_boundary
+    -pitch $strap_tm1_pitch -offset $strap_tm1_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # SRAM grid

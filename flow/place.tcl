@@ -147,6 +147,28 @@ source flow/reset_tree.tcl
 buffer_ports -inputs -outputs
 run_hook port_buffers
 
+# Keep the test clocks from repair
+# The test clocks are plain inputs in the layout constraints, so repair may rebuffer them. One placement
+# put an inverter pair on test_clk0 before its clock muxes, which the clock tree stage, which takes out
+# every buffer between a test clock pin and its muxes, refuses. Each net from the pin through the port
+# buffers to the muxes is kept from repair; the clock tree stage then drives the muxes from its own
+# port buffer.
+set test_clock_nets 0
+foreach name {test_clk0 test_clk1 test_clk2 test_clk3} {
+    set pending [list [[$block findBTerm $name] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        $net setDoNotTouch 1
+        incr test_clock_nets
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
+        }
+    }
+}
+puts "Test clock nets kept from repair: $test_clock_nets"
+
 # Electrical repair
 repair_design
 join_regions

@@ -61,10 +61,10 @@ set bank_channel_min 60.0
 set horizontal_pitch 0.42
 set channel_track_share 0.5
 set zone_density $target_utilization
-# The lanes of the mended RTL fill 70.0% of their regions on the frozen outline, and repair at
-# placement adds up to 1.6% more, so the regions are sized at 70% and checked at 72% at placement.
-set region_density_limit 0.72
-set region_density_target 0.70
+# Regions are sized at 69.5% and checked at 70% at placement, since repair at placement moves the
+# lanes' cell area by about 1% from run to run.
+set region_density_limit 0.70
+set region_density_target 0.695
 set macro_halo 4.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -99,6 +99,7 @@ set strap_m5_pitch 60.48
 set strap_tm1_width 20.0
 set strap_tm1_spacing 3.0
 set strap_tm1_pitch 80.0
+set strap_tm1_offset 14.0
 set macro_strap_width 2.0
 set macro_strap_spacing 2.0
 set macro_strap_pitch 20.0
