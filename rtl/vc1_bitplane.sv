@@ -52,6 +52,7 @@ module vc1_bitplane (
   logic [7:0]  row_width;
   logic [7:0]  six_skip_columns;
   logic        six_skip_rows;
+  logic        six_tiles;
   logic        six_mode;
 
   assign width_third = width / 8'd3;
@@ -64,6 +65,9 @@ module vc1_bitplane (
   assign six_mode = (imode == IMODE_NORM6) || (imode == IMODE_DIFF6);
   assign six_skip_columns = two_by_three ? {7'd0, width[0]} : {6'd0, width_mod3};
   assign six_skip_rows = !two_by_three && height[0];
+  // A plane has tiles when it has a tile row and a tile column: compared here on the geometry, so
+  // that the mode cycle does not wait for the divisions
+  assign six_tiles = two_by_three ? (height >= 8'd3 && width >= 8'd2) : (height >= 8'd2 && width >= 8'd3);
 
   always_comb begin
     if (imode == IMODE_COLSKIP) begin
@@ -165,6 +169,7 @@ module vc1_bitplane (
             end else begin
               next_stage = STAGE_PAIR;
             end
+            done = (area == 14'd0);
           end
 
           // Decide the skip groups of a plane without tiles here, because imode still holds the
@@ -172,7 +177,7 @@ module vc1_bitplane (
           // the path
           IMODE_NORM6, IMODE_DIFF6: begin
             next_count = tile_rows;
-            if (tile_rows != 8'd0 && tiles_across != 8'd0) begin
+            if (six_tiles) begin
               next_stage = STAGE_TILE;
               next_col = tiles_across;
             end else if (six_skip_columns != 8'd0) begin
@@ -182,11 +187,13 @@ module vc1_bitplane (
               next_stage = STAGE_ROW_FLAG;
               next_col = 8'd0;
               next_count = {7'd0, six_skip_rows};
+              done = !six_skip_rows;
             end
           end
           IMODE_ROWSKIP: begin
             next_stage = STAGE_ROW_FLAG;
             next_count = height;
+            done = (height == 8'd0);
           end
           default: begin
             next_stage = STAGE_COLUMN_FLAG;
@@ -264,7 +271,8 @@ module vc1_bitplane (
     endcase
 
     // Move on past empty groups and finish the plane
-    if (!done) begin
+    // The mode cycle decides its own first group and end above.
+    if (!done && stage != STAGE_MODE) begin
       if (next_stage == STAGE_PAIR && {next_remaining, next_col} == 16'd0) begin
         done = 1'b1;
       end
