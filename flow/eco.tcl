@@ -37,11 +37,12 @@ foreach corner {slow fast slow} {
 
 # Repair antennas on the detailed routes
 # Wires that the router moved or added after global routing can break the antenna ratio again.
-# The router runs to its end here, because the jumpers of a few hundred nets route in seconds. The
-# finish hook mends what it leaves and counts the rest in eco_drc.rpt.
+# The jumpers of a few hundred nets route in seconds; the router stops after as many iterations as the
+# detailed route stage, so that a crowded layout cannot hold the flow for hours. The finish hook mends
+# what it leaves and counts the rest in eco_drc.rpt.
 check_antennas -report_file $build_dir/eco_antenna_before.rpt
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 run_hook finish
 
 # Fill the rows again

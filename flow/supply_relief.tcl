@@ -137,9 +137,10 @@ foreach corner_name {slow fast slow} {
 }
 
 # Repair antennas and finish the route
+# The router stops after as many iterations as the detailed route stage, as in the repair stage.
 check_antennas -report_file $build_dir/supply_relief_antenna_before.rpt
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_route -output_drc $build_dir/supply_relief_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/supply_relief_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 run_hook finish
 
 filler_placement $filler_cells

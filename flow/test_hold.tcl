@@ -38,9 +38,10 @@ foreach corner {slow fast} {
 }
 
 # Repair antennas on the changed routes and finish the route
+# The router stops after as many iterations as the detailed route stage, as in the repair stage.
 check_antennas -report_file $build_dir/test_hold_antenna_before.rpt
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_route -output_drc $build_dir/test_hold_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/test_hold_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 run_hook finish
 
 filler_placement $filler_cells
