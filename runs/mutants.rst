@@ -414,3 +414,36 @@ checked.
 The draw was not run again after the new case. Mutant 3 fails the ordering
 run in the sign-off run's mutant bench, so that draw would have 27 of 30
 over all modules. The other eight survivors have no port-level test.
+
+Mutants after the leaner bitplane step
+--------------------------------------
+
+The sign-off run of the lock, design, bench, mutants and coverage checks was
+made again on the RTL of commit 5435573, whose bitplane step decides a
+plane's tiles by comparing its size. All five checks passed, the mutants in
+897 s: 26 of 30 over all modules (86.7%) and 15 of 20 in the control draw
+(75.0%), both by the design's own bench alone, with lines at 95.9% and
+branches at 93.0%. The draw changed with the RTL. Mutant 3 is now caught by
+the ordering run, and the survivors are 10, 11, 31, 93, 100, 108, 109 and
+110 as above (mutant 10 now at rtl/vc1_bitplane.sv:81) and one new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Draw
+     - Change
+     - Caught by
+   * - 2
+     - all
+     - rtl/mbist_ctrl.sv:115: the ``BIST_CLEAR`` decode that sets the next
+       value of ``bus_q.active`` reads as ``BIST_IDLE``
+     - None. Equivalent (reasoning and experiment). The changed comparison
+       is the copy that feeds ``bus_q.active`` alone, so in BIST_CLEAR that
+       bit takes the drain arm's value and would be cleared at
+       ``count_q`` 7. BIST_CLEAR is entered with ``count_q`` at 0 and left
+       at 3, so the bus is unchanged. A scratch copy outside the repository
+       with this change passed every default bench run and the
+       ``bist_fault`` runs for bank 0 in both simulators, while the same
+       change at ``count_q`` 1 fails the idle run (BIST status
+       ``0x00000006``, expected ``0x0003ff02``).
