@@ -16,11 +16,11 @@ names another run.
 
 The RTL has since been mended (the one-row VC-1 bitplane fault and six
 other defects, listed with the open items at the end of this guide). Release
-1.0 has those defects. The layout of the mended RTL (run mend-route-1) keeps
-the outline and the supply taps, and its pin placement moved some ports
-along their edges, so the pin tables below hold for release 1.0 alone. It
-misses setup and is not signed off, so no layout of the mended RTL can be
-taken yet.
+1.0 has those defects. The layout of the mended RTL (run mend-route-3) keeps
+the outline, but its TopMetal1 straps and supply taps stand 26 um further
+west, and its pins moved along their edges, so the pin and tap tables below
+hold for release 1.0 alone. It misses setup by 0.046 ns in sign-off and is
+not signed off, so no layout of the mended RTL can be taken yet.
 
 Outline and placement
 ---------------------
@@ -606,8 +606,9 @@ project's own checks and bench runs, with their figures.
        map record; and a core reset close to a ``reg_clk`` edge can hang
        the register port or mix two transfers
    * - Layout of the mended RTL
-     - run mend-route-1: the lanes fill 71.1% and 70.1% of their regions
-       at placement, and setup misses in the flow's routed reading
+     - run mend-route-3: routes clean, with the lanes at 68.9% and 68.4% of
+       their regions, and misses setup by 0.046 ns in sign-off on the lanes'
+       code-length loop
      - No signed-off layout has the mends yet
 
 These were not checked at all: metal density and fill, since the sign-off

@@ -307,20 +307,24 @@ column 4 x 193 + 68 = 839 um, so both fit with room to spare, and the
 floorplan script stops when a stack does not fit. The lane zone is narrower
 than a two-port macro, so the error queue stands at the south end of the
 FIFO column. Each lane-pair region is a band of the lane zone, the two of
-equal area once the state store's block is taken out (0.72 mm2 each, for
-0.49 mm2 of lane cells at placement in release 1.0 and 0.50 to 0.51 mm2 in
-the mended RTL). The input zone and the read
-gap are sized at the regions' 70% rather than the zone density of 62%,
-which gave the lanes 9 um more of width: with the bands split by height and
-those zones at 62%, the lower pair ran at 70.0% on one placement and the
-upper at 70.2% on the next, since repair at placement moved the lanes' cell
-area by 1% from run to run. Lane cells are kept
+equal area once the state store's block is taken out (0.74 mm2 each, for
+0.50 mm2 of lane cells at placement). The input zone, the
+read gap, the FIFO channels and the free rows of the FIFO column are filled
+to the regions' 69.5% rather than the zone density of 62%. With the input
+zone and read gap at 62% and the bands split by height, the lower pair ran at
+70.0% on one placement and the upper at 70.2% on the next, since repair at
+placement moved the lanes' cell area by 1% from run to run; with the FIFO
+column at 62%, the mended RTL's lanes needed 70.0% of their regions. Filled
+to 69.5%, the column takes most of the input logic and the input zone
+narrows to its 60 um minimum, which gives the lanes 19 um more of width: the
+mended lanes need 67.4% and placed at 68.9% and 68.4%. The TopMetal1 straps start 14 um
+into the core (see Power grid), so that the rails of the input zone's rows
+beside the FIFO macros cross a strap of each net. Lane cells are kept
 out of the FIFO column, because from there they reached the rest of their
 lane only through the rows between the macros, and those rows overflowed.
-No region should exceed 70% density at the first placement. The mended
-RTL's lanes need 70.0% of their regions on the frozen outline, and placed at
-71.1% and 70.1%, so the floorplan check fails a region only above 72%, and
-the layout of the mended RTL does not yet route within the period.
+No region may exceed 70% density at the first placement: the floorplan
+script stops when a region would need more than 69.5%, and the floorplan
+check fails a placed region above 70%.
 
 A bank channel is sized for the logic that faces into it, at the zone
 density of 62%, and the height left over is shared in proportion. Global
@@ -375,7 +379,9 @@ an SRAM grid strap passes a rail's stack closer than the Metal5 spacing, the
 gap is filled.
 
 TopMetal1 pairs stand 80 um apart, 20 um wide with 3 um between VDD and VSS,
-which keeps every rail within 40 um of a way up. Only five straps of a net
+the first VDD strap centred 14 um into the core, which keeps every rail within
+40 um of a way up, except the VSS rails of the last 68 um at the east edge,
+where the 31st VDD strap leaves no room for a VSS strap. Only five straps of a net
 carry taps; the others take their current through the Metal5 straps and
 their vias to TopMetal1, so the strap width, which sets both the strap's
 resistance and the cuts at each crossing, decides most of the drop, and it

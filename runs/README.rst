@@ -638,6 +638,103 @@ over capacity in the route check. The
      - 154
      - 1.99
      - `RTL mends after release 1.0 <rtl_mends.rst>`_
+   * - mend-place-4
+     - every mend; FIFO channels and free rows filled to 69.5%, regions
+       checked at 70% (commit 2d5d74b)
+     - placement (69.4%, 69.3%); the clock tree stage stopped on an
+       inverter pair on test_clk0
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1.94
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-route-2
+     - as mend-place-4, test clock nets kept from repair at placement
+       (commit 2d5d74b)
+     - routed repair; stopped in its fast-corner pass for the leaner RTL
+     - -0.90 after the detailed route; -0.45 in the routed repair
+     - -194.6 (routed repair)
+     - +0.05
+     - 30,773 edges over the adjusted capacity, 2,953 short of tracks
+     - 146 after the detailed route
+     - 1.95
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-place-5
+     - as mend-route-2, routability-driven global placement
+     - global route; not kept
+     - -0.54
+     - -54.3
+     - +0.08
+     - 32,393 edges, 4,606 short of tracks
+     - not run
+     - 1.95
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-place-6
+     - as mend-route-2, FIFO free rows at 62%, arbiter strip given to the
+       lanes, crossbar unfenced
+     - global route; not kept (crossbar placed in the FIFO column)
+     - -0.49
+     - -3.02
+     - +0.10
+     - 30,163 edges, 3,040 short of tracks
+     - not run
+     - 1.98
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - rel-grt-1
+     - release 1.0 (commit f426254) run again to global routing
+     - global route
+     - -0.04
+     - -0.05
+     - +0.05
+     - 27,546 edges, 39 short of tracks
+     - not run
+     - 1.90
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - rel-grt-2
+     - RTL of release 1.0 on the floorplan of mend-route-2
+     - global route
+     - -0.13
+     - -0.21
+     - +0.09
+     - 29,347 edges, 2,131 short of tracks
+     - not run
+     - 1.89
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-place-7
+     - leaner bitplane step (commit 5435573) on the floorplan of
+       mend-route-2
+     - global route
+     - -0.35 (one clock gate enable; -0.015 on the rest)
+     - -0.38
+     - +0.10
+     - 27,663 edges, 2,326 short of tracks
+     - not run
+     - 1.92
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-place-8
+     - as mend-place-7, FIFO channels at 62%
+     - global route; not kept (a region at 69.9%)
+     - -0.15
+     - -5.25
+     - +0.07
+     - 29,253 edges, 2,469 short of tracks
+     - not run
+     - 1.94
+     - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-route-3
+     - as mend-place-7, every detailed route bounded at eight iterations
+       (commit 9f2471c)
+     - GDS, views; sign-off partial runs mend-partial-2 (routed repair) and
+       mend-partial-3 (final), full sign-off mend-signoff-1
+     - -0.13 (slow wires); -0.046 (sign-off, lanes 1 and 2)
+     - -9.75
+     - +0.08 (fast wires); +0.043 (sign-off)
+     - 27,663 edges over the adjusted capacity, 2,326 short of tracks
+     - 0 (detailed route clean at its sixth iteration, 1,019 s)
+     - 1.98
+     - `Room for the mended lanes <lane_room.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

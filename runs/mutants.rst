@@ -420,7 +420,7 @@ Mutants after the leaner bitplane step
 
 The sign-off run of the lock, design, bench, mutants and coverage checks was
 made again on the RTL of commit 5435573, whose bitplane step decides a
-plane's tiles by comparing its size. All five checks passed, the mutants in
+plane's tiles by comparing its size (run mend-bench-2). All five checks passed, the mutants in
 897 s: 26 of 30 over all modules (86.7%) and 15 of 20 in the control draw
 (75.0%), both by the design's own bench alone, with lines at 95.9% and
 branches at 93.0%. The draw changed with the RTL. Mutant 3 is now caught by

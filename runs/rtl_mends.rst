@@ -3,9 +3,12 @@ RTL mends after release 1.0
 
 Verification of release 1.0 found six RTL defects, each a broken rule of the
 specification, and a shift IR check that took the SRAMs as deselected while
-they were not. All of them were mended in the RTL and laid out in one new
-run from synthesis (mend-route-1), which replaces both the layout of release
-1.0 and the bitplane ECO's layout. The bitplane fix is part of the same RTL.
+they were not. All of them were mended in the RTL and laid out in new runs
+from synthesis, which replace both the layout of release 1.0 and the
+bitplane ECO's layout. The bitplane fix is part of the same RTL. The first,
+mend-route-1, is described below; the lanes were then given room on the
+same outline and the bitplane step made smaller, and run mend-route-3 routed
+clean (`Room for the mended lanes <lane_room.rst>`_).
 
 Defects and tests
 -----------------
@@ -26,7 +29,9 @@ on the synthesized and routed netlists too, and each sits inside one of the
        previous plane's mode
      - ``vc1_bitplane`` decides a tileless plane's skip groups in the mode
        cycle's own branch, from the geometry alone (proved equal to the
-       ECO's patch by a SAT miter of the two modules)
+       ECO's patch by a SAT miter of the two modules; the later, smaller
+       form of commit 5435573 is proved equal to this one by
+       ``scripts/rtl_miter/bitplane_miter.sh``)
      - ``test=errors_vc1``, ``bitplane_reuse``
      - 26 record mismatches in streams 2 to 5
      - pass
