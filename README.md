@@ -10,7 +10,7 @@ bit per macroblock for each picture on a 64-bit report stream. It is one flat
 hardened block, `orthoclase_sed`, in IHP SG13G2 at 127.5 MHz, with 10 SRAMs
 and about 122,000 synthesized cells.
 
-![Layout of run mend-route-1, the mended RTL after its routed repair (not closed), drawn from that stage's DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
+![Layout of run mend-route-3, the mended RTL's final database (setup not closed), drawn from its DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
 
 ## Status
 
@@ -23,32 +23,29 @@ them are mended in the RTL, each with a bench test that fails before its
 mend and passes after it (`runs/rtl_mends.rst`). On the mended RTL every
 default bench run passes in Verilator and in the four-state simulator (26 of
 26), and the sign-off command's bench, coverage and mutant checks pass (run
-mend-bench-1: lines 95.9%, branches 93.0%, mutants 26 of 30 and 15 of 20;
+mend-bench-2: lines 95.9%, branches 93.0%, mutants 26 of 30 and 15 of 20;
 `runs/mutants.rst` gives each survivor's catching test or the reason none
 can catch it).
 
-**The layout of the mended RTL is not closed, and nothing of it is signed
-off.** Run mend-route-1 laid it out from synthesis on the outline frozen at
-RTL freeze (2445.12 x 1848.42 um, 4,519,600 um2 against the die area limit of
-4,519,700 um2). The mends grew the synthesized netlist from 118,673 to
-121,748 cells, and the lanes' cells at placement by 3 to 5%, so the two
-lane-pair regions run at 71.1% and 70.1% at the first placement, over the
-plan's 70% (the floorplan check now allows 72%, `flow/settings.tcl`).
-Global routing leaves 33,499 gcell edges over the adjusted capacity, none
-short of free tracks, and setup at -0.27 ns after its repair. The detailed
-route took 38 minutes and left 369 violations after its last iteration,
-where release 1.0's routed clean in 11 minutes, and the detours cost the lanes'
-code-length loops their margin: after the routed repair, setup reads -0.58 ns in the flow, with 154 router violations and 369 pins at or over their slew or load limits, and the sign-off command reads -1.31 ns on the same database, the lanes at -0.48 ns (run mend-partial-1, `runs/signoff_mend_partial.txt`). A 1.36:1 core of the same area
-gave the lane regions only 0.9% more area and breaks the outline fixed at
-RTL freeze, so it was not kept. Closing the layout needs more area for the
-lanes than the frozen outline gives at the plan's density, which is a
-change of the locked die area limit, or fewer lane cells. The project's own checks pass on that database, and the sign-off crossing check passes there with the register port's narrowed waivers (`runs/rtl_mends.rst`).
-
-Because the routed stages of this layout take about two hours, `make ci`
-now runs the flow through global routing with its floorplan and route
-checks, early sign-off on the placed layout, and the scan, reset and
-equivalence checks on the netlist repaired on global routes. `make flow`
-still builds every stage to GDS.
+**The layout of the mended RTL is not closed: it misses setup by 0.046 ns
+in sign-off.** Run mend-route-3 laid it out from synthesis on the outline
+frozen at RTL freeze (2445.12 x 1848.42 um, 4,519,600 um2 against the die
+area limit of 4,519,700 um2). The FIFO column's channels and free rows now
+take the input logic at the lane regions' density, which gives the lanes 19
+um more width, and the VC-1 bitplane step is 123 cells a lane smaller, so
+the lane-pair regions placed at 68.9% and 68.4%, under the plan's 70%, which
+the floorplan check holds again (`runs/lane_room.rst`). The detailed route
+ends clean, and so do the routed repair, the supply relief and the capture
+hold repair. Setup after them reads -0.13 ns in the flow and -0.046 ns in
+sign-off, on the lanes' code-length loop in lanes 1 and 2 (22 endpoints),
+and the project's IR check finds 1.625% of drop on VDD in scan shift against
+1.6%. Every other own check passes on it.
+The sign-off command judged it in every mode (run mend-signoff-1,
+`runs/signoff_mend_signoff_1.txt`): 28 checks pass, DRC, LVS, antennas, the
+electrical limits, the gate-level bench runs, equivalence, IR drop and the
+crossings among them, and two fail, slack (-0.046 ns in the functional and
+BIST modes) and clocks (one port register of the capture mode 3 ps over its
+0.6 ns skew limit). Both stand in `signoff/pending`.
 
 **Release 1.0 is commit `f426254`**, laid out from the RTL frozen at
 `028a29f`, which has the defects of `runs/rtl_mends.rst`. The sign-off
@@ -58,46 +55,57 @@ over every mode and corner, and the project's own checks passed on it. The
 bitplane ECO on that layout (`eco/`, run at commit `2f1f194`) was never
 signed off, and the mended RTL takes its fix.
 
-The table gives the mended RTL's layout (run mend-route-1) where it was
-measured, and release 1.0's figures, marked as such, where it was not.
-Run mend-route-1 was made from the RTL and flow settings of commit
-`e83c29b`, which later commits leave unchanged, and mend-bench-1 from the
-RTL and bench of commit `60b1bdc`.
+The table gives the mended RTL's layout, run mend-route-3, made from the
+RTL and flow of commit `9f2471c`, which later commits leave unchanged, and
+judged by sign-off run mend-signoff-1 and the project's own checks at commit
+`4bf3b86`; mend-bench-2 is the sign-off bench run on the same RTL.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock | 127.5 MHz (7.843 ns), every corner | mended RTL: setup -0.58 ns in the flow's routed reading, -1.31 ns in sign-off (lanes -0.48 ns), hold +0.052 ns; release 1.0: setup +0.083 ns, hold +0.036 ns | mend-route-1, mend-partial-1; l4-signoff-5 | open |
-| Global route | no overflow before detailed routing | 33,499 gcell edges over the adjusted capacity, none short of free tracks | mend-route-1 | open (pending) |
-| Detailed route | no router violations | 154 after the routed repair | mend-route-1 | open (pending) |
-| Lane-pair regions | at most 70% at the first placement (plan) | 71.1% and 70.1% | mend-route-1 | open |
-| DRC, LVS, antennas | clean | not run on the mended RTL's layout; pass on release 1.0 | l4-signoff-5 | open |
-| Electrical | slew, capacitance, fanout limits | 28 pins over the slew limit and 18 over the capacitance limit (func, slow) | mend-partial-1 | open |
-| Clock-domain crossings | sign-off crossings check | 12 of 12 pass, with the register port's narrowed waivers | mend-partial-1 | met |
-| Throughput (`FIGURE es_mbps`) | 1,280 Mb/s for 16 streams (locked goal) | 2,443 Mb/s; escape-dense VC-1 3,222 Mb/s | mend-bench-1, bench run vc1_escapes | met |
-| Size | about 100,000 cells | 121,748 cells at `LANES` = 4 | synthesis, mend-route-1 | LANES chosen by trial synthesis |
-| Die area | at most 4,519,700 um2 | 4,519,600 um2 (2445.12 x 1848.42 um, frozen outline) | mend-route-1 | met |
-| Scan shift simulation | every chain shifts | 16 of 16 chains, 12,256 flops; scan enable proof passes | netlist repaired on global routes, mend-route-1 | met on that netlist |
-| Four-state reset check | no control output unknown after reset | none unknown | netlist repaired on global routes, mend-route-1 | met on that netlist |
-| Insertion delay, skew | core 3.0 ns and 0.7 ns; shift groups 0.7 ns | core 2.72 ns, skew 0.49 ns (slow); shift groups skew at most 0.33 ns | clock tree check, mend-route-1 after the routed repair | met there |
-| Static IR drop | 1.6% per rail at measured power | functional VDD 1.31%, VSS 1.12%; shift VDD 1.40%, VSS 1.51%, with the SRAM inputs at their shift activity | IR check, mend-route-1 after the routed repair | met there |
-| Idle power | at most 15% of full load | 7.23% with the RTL bench's activity (5.79 of 80.09 mW) | idle power check, mend-route-1 after the routed repair | met there |
-| Hold-buffer area | under 2% of cell area | 0.47% (816 cells) | hold area check, mend-route-1 after the routed repair | met there |
-| Bench runs | all pass | 26 of 26 on the mended RTL; sign-off bench check passes on the RTL; gate-level runs not made on the mended layout | bench, mend-bench-1 | met on the RTL |
-| Timing model | within 25 ps of flat timing | not made for the mended RTL's layout; 3.2 ps on release 1.0 | l4-route-18 | open |
-| Equivalence, layout netlist against RTL | proven | netlist repaired on global routes equal to the mended RTL; the routed netlist not checked | mend-route-1 | met on that netlist |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 95.9% lines, 93.0% branches; 26 of 30, 15 of 20 | mend-bench-1 | met |
+| Clock | 127.5 MHz (7.843 ns), every corner | setup -0.046 ns in sign-off (lanes 1 and 2, 22 endpoints), -0.13 ns in the flow's routed reading; hold +0.043 ns | mend-signoff-1, mend-route-3 | open (pending) |
+| Global route | no overflow before detailed routing | 27,663 gcell edges over the adjusted capacity, 2,326 short of free tracks | mend-route-3 | open (pending) |
+| Detailed route | no router violations | 0 after the detailed route and after every repair | mend-route-3 | met |
+| Lane-pair regions | at most 70% at the first placement (plan) | 68.9% and 68.4% | mend-route-3 | met |
+| DRC, LVS, antennas | clean | clean | mend-signoff-1 | met |
+| Electrical | slew, capacitance, fanout limits | 37 of 37 items pass | mend-signoff-1 | met |
+| Clock skew at the ports | at most 0.6 ns | 0.603 ns for one register in capture mode; every other mode and register within | mend-signoff-1 | open (pending) |
+| Clock-domain crossings | sign-off crossings check | 12 of 12 pass, with the register port's narrowed waivers | mend-signoff-1 | met |
+| Throughput (`FIGURE es_mbps`) | 1,280 Mb/s for 16 streams (locked goal) | 2,443 Mb/s; escape-dense VC-1 3,222 Mb/s | mend-signoff-1, bench run vc1_escapes | met |
+| Size | about 100,000 cells | 121,269 cells at `LANES` = 4 | synthesis, mend-route-3 | LANES chosen by trial synthesis |
+| Die area | at most 4,519,700 um2 | 4,519,600 um2 (2445.12 x 1848.42 um, frozen outline) | mend-signoff-1 | met |
+| Scan shift simulation | every chain shifts | 16 of 16 chains, 12,256 flops; scan enable proof passes | routed netlist, mend-route-3 | met |
+| Four-state reset check | no control output unknown after reset | none unknown | routed netlist, mend-route-3 | met |
+| Insertion delay, skew | core 3.0 ns and 0.7 ns; shift groups 0.7 ns | core 2.78 ns, skew 0.59 ns (slow); shift groups skew at most 0.53 ns | clock tree check, mend-route-3 | met |
+| Static IR drop | 1.6% per rail at measured power | shift VDD 1.625% (113.7 mW), VSS 1.38%; functional VDD 1.47%, VSS 0.87% (79.1 mW), with the SRAM inputs at their shift activity in shift | IR check, mend-route-3 | open (pending): shift VDD |
+| Idle power | at most 15% of full load | 7.29% with the RTL bench's activity (5.67 of 79.05 mW) | idle power check, mend-route-3 | met |
+| Hold-buffer area | under 2% of cell area | 0.53% (906 cells) | hold area check, mend-route-3 | met |
+| Bench runs | all pass | 26 of 26 on the RTL; the sign-off command's runs on the RTL and the synthesized and routed netlists pass (gatesim 24 of 24) | bench, mend-signoff-1 | met |
+| Timing model | within 25 ps of flat timing | 92 arcs within 25 ps at the slow, typical and fast corners | model check, mend-route-3 | met |
+| Equivalence, layout netlist against RTL | proven | routed netlist equal to the RTL | equivalence check and sign-off, mend-route-3 | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 95.9% lines, 93.0% branches; 26 of 30, 15 of 20 | mend-bench-2, mend-signoff-1 | met |
 
 The static IR drop of each rail at 1.25 times the measured power, drawn from
-mend-route-1 after its routed repair: [functional VDD](runs/ir_func_VDD.png),
+mend-route-3's final database: [functional VDD](runs/ir_func_VDD.png),
 [functional VSS](runs/ir_func_VSS.png), [shift VDD](runs/ir_shift_VDD.png),
 [shift VSS](runs/ir_shift_VSS.png).
 
 Not done yet, and known weaknesses:
 
-- The layout of the mended RTL misses setup in the flow (above) and was not
-  judged by the sign-off command in full: DRC, LVS, the gate-level bench runs, equivalence of the routed netlist, the hand-off views and the release bars were not run on it, and its supply relief and capture hold stages were stopped.
-- The lanes' regions run over the plan's 70% at the first placement.
-- Global routing leaves 33,499 gcell edges over the adjusted capacity.
+- The layout of the mended RTL misses setup by 0.046 ns in sign-off on the
+  lanes' code-length loop, where the routed repair gains nothing more, and one
+  port register of the capture mode is clocked 3 ps over its skew limit. The
+  release bars were not run on it.
+- The static IR drop in scan shift reaches 1.625% on VDD, over the 1.6% at
+  measured power (2% at 1.25 times), at the lanes' west edge beside the FIFO
+  column.
+- Global routing leaves 27,663 gcell edges over the adjusted capacity; the
+  detailed route then ends clean.
+- The lane regions keep little margin: repair at placement put them 1.0 to
+  2.2 points over their expected density in these runs, so a lane that grows
+  by about 1.5% would cross 70% (`runs/lane_room.rst`).
+- `test=bist` checks only that BIST passes with the right length, so a BIST
+  that drops its active bit early also passes it; the idle and BIST fault
+  runs are the ones that catch such a change.
 - The register port's reset sweep passes on the previous RTL as well, since
   a zero-delay simulation cannot show the race; the crossing check is what
   shows the mend.
@@ -138,11 +146,11 @@ Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, the bench sign-off check with mutants and coverage, the flow through detailed routing and the repair on the routed database at full size with its checks, early sign-off on the placed design, the scan enable proof and scan shift simulation, the four-state reset check, and the equivalence check of the routed netlist |
+| `make ci` | The test command: model tests, the bench sign-off check with mutants and coverage, the whole flow at full size through detailed routing and the repairs on the routed database with its checks, early sign-off on the placed design, the scan enable proof and scan shift simulation, the four-state reset check, and the equivalence check of the routed netlist (about 66 minutes on 15 cores) |
 | `make bench` | Every bench run in Verilator and in the four-state simulator |
 | `make model-test` | The reference model's own tests |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make flow` | Synthesis, floorplan, scan swap, power grid, placement with scan stitching and the reset tree, clock tree, global and detailed routing, the repair on the routed database and the hold repair under the capture constraints (about 25 minutes), with the floorplan, log, global route and routed checks |
+| `make flow` | Synthesis, floorplan, scan swap, power grid, placement with scan stitching and the reset tree, clock tree, global and detailed routing, the repair on the routed database, the supply relief and the hold repair under the capture constraints (about 45 minutes), with the floorplan, log, global route and routed checks |
 | `make scan-sim`, `make reset-xcheck` | Scan enable proof and scan shift simulation, and the four-state reset check, on the latest netlist |
 | `make physical-checks` | IR drop, idle power, hold-buffer area and clock tree checks on the latest layout database |
 | `make equivalence` | Equivalence of the final routed netlist with the RTL |
