@@ -318,6 +318,47 @@ long wire above lane 1's gate, failed at the slow corner with core insertion
 3.148 ns and skew 0.951 ns; the clock tree stage now sizes such buffers up
 (the plan's clocking section).
 
+On the final database of run mend-route-3 (the mended RTL, commit
+``9f2471c``; 1,980,185 um2 of standard cells), with the SRAM inputs at their
+shift activity in the shift case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - IR drop, functional workload (79.1 mW)
+     - VDD 1.465%, VSS 0.873%
+     - 1.6%
+     - pass
+   * - IR drop, shift (113.7 mW)
+     - VDD 1.625% (18 pins around ``rebuffer2269`` at 769.5, 774.7 um, at
+       the lanes' west edge beside the FIFO column), VSS 1.383%
+     - 1.6%
+     - fail, listed as pending
+   * - Hold buffers
+     - 906 cells, 10,544 um2 (0.53%)
+     - under 2%
+     - pass
+   * - Idle power
+     - 5.67 of 79.05 mW, 7.29% of full load, 12,256 of 12,256 flops paired
+     - 15%
+     - pass
+   * - Core domain, slow, typical and fast
+     - insertion 2.781, 1.822 and 1.262 ns; skew 0.586, 0.389 and 0.269 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - Shift groups, every corner
+     - insertion at most 2.931 ns, skew at most 0.528 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - SRAM lead, slow
+     - 0.696 to 1.279 ns over the 15 macro clock pins
+     - about 1.0 ns
+     - marked
+
 Checks seen to fail
 -------------------
 

@@ -189,3 +189,15 @@ may spend more area on a near miss both ended their passes at
 -0.145 to -0.15 ns in the flow's reading, and a high-effort repair took the
 same rounds as the normal one. The window's registers both start and end
 the loop, so moving their clocks does not help.
+
+The full sign-off run mend-signoff-1 on this layout passed 28 checks and
+failed two: slack (-0.046 ns, func and mbist modes) and clocks, where lane 0's
+slice FIFO write-port enable register is clocked 0.603 ns after the mean of
+the port registers in capture mode against 0.6 ns. That register hangs on the
+dispatcher's gated tree, whose last leaf buffer to it (a ``sg13g2_buf_4``)
+takes 0.54 ns. Of the project's own checks, the IR check failed in scan shift
+with 1.625% on VDD against 1.6%, at the lanes' west edge beside the FIFO
+column (mend-route-1 read 1.397% there before the column was filled and the
+straps moved); idle power (7.29%), hold cells (0.53%), the clock tree and the
+timing model passed. A clean clone ran ``make ci`` in 66 minutes and built a
+final DEF and netlist identical to these.
