@@ -6,7 +6,11 @@
 # that draws more than relief_power_min in shift and stands farther than relief_reach from the middle
 # of a strap pair is moved next to the nearest pair in its own rows, its nets are routed again, and
 # the routed repair then runs on both corners' wires as in the repair stage. Clock tree cells and
-# registers stay, so that the trees keep their balance.
+# registers stay, so that the trees keep their balance. Only a pair whose two straps both stand over
+# the cell's row piece feeds its rails: where a row piece begins beside a macro, the pair over the
+# macro's edge reaches one rail at most, and the end of the row up to the next pair is fed from one
+# side only. On mend-route-3 a 32.6 uW buffer moved to such a row end (755 um, beside the FIFO
+# column) took the VDD rail there to 1.625% in shift, the worst point of the layout.
 source flow/settings.tcl
 set_thread_count $droute_thread_count
 
@@ -51,17 +55,41 @@ proc nearest {value candidates} {
     }
     return $best
 }
-set pair_centers {}
+set pairs {}
 foreach x [lsort -integer [dict keys [dict get $strap_centers VDD]]] {
-    lappend pair_centers [expr {($x + [nearest $x [dict keys [dict get $strap_centers VSS]]]) / 2}]
+    set vss_x [nearest $x [dict keys [dict get $strap_centers VSS]]]
+    lappend pairs [list [expr {($x + $vss_x) / 2}] [expr {min($x, $vss_x)}] [expr {max($x, $vss_x)}]]
 }
-if {[llength $pair_centers] < 2} { error "no TopMetal1 strap pairs found" }
-puts "TopMetal1 strap pairs: [llength $pair_centers]"
+if {[llength $pairs] < 2} { error "no TopMetal1 strap pairs found" }
+puts "TopMetal1 strap pairs: [llength $pairs]"
+
+# Find the pairs that feed each row piece
+# A pair feeds a row piece when the centre lines of both its straps cross the piece, so that each
+# strap's via stack lands on its rail there.
+set row_pieces {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set feeding {}
+    foreach pair $pairs {
+        lassign $pair middle low high
+        if {$low >= [$box xMin] && $high <= [$box xMax]} { lappend feeding $middle }
+    }
+    dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax] $feeding]
+}
+proc feeding_pairs {x y} {
+    if {![dict exists $::row_pieces $y]} { error "no row at y $y" }
+    foreach piece [dict get $::row_pieces $y] {
+        lassign $piece low high feeding
+        if {$x >= $low && $x < $high} { return $feeding }
+    }
+    error "no row piece under x $x at y $y"
+}
 
 # Pick the hot cells far from a pair
 set reach [expr {round($relief_reach * $dbu)}]
 set moves {}
 set priced 0
+set unfed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isCore] || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
@@ -77,12 +105,19 @@ foreach inst [$block getInsts] {
     if {$power < $relief_power_min} continue
     lassign [$inst getLocation] x y
     set middle [expr {$x + [$master getWidth] / 2}]
-    set center [nearest $middle $pair_centers]
+    set feeding [feeding_pairs $middle $y]
+    if {![llength $feeding]} {
+        incr unfed
+        puts [format "No strap pair feeds the row of %s at (%.2f, %.2f) um" [$inst getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        continue
+    }
+    set center [nearest $middle $feeding]
     if {abs($middle - $center) <= $reach} continue
     set side [expr {$middle < $center ? -1 : 1}]
     lappend moves [list $inst [expr {$center + $side * $reach / 2 - [$master getWidth] / 2}] $y $power]
 }
-puts "Cells priced in shift: $priced, hot cells to move: [llength $moves]"
+puts "Cells priced in shift: $priced, hot cells to move: [llength $moves], hot cells on rows that no pair feeds: $unfed"
 
 # Move them beside the pairs
 # Every other cell is held, so that the legalizer places only the moved cells, on the free sites
