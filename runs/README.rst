@@ -735,6 +735,59 @@ over capacity in the route check. The
      - 0 (detailed route clean at its sixth iteration, 1,019 s)
      - 1.98
      - `Room for the mended lanes <lane_room.rst>`_
+   * - mend-probe-1
+     - mend-route-3's final database; four late nets that went round laid
+       again under a length limit, then the routed repair (a probe)
+     - routed repair
+     - -0.12 (slow wires)
+     - -4.11
+     - not judged
+     - as mend-route-3
+     - 0
+     - 1.98
+     - `Closing the mended layout <mend_closure.rst>`_
+   * - mend-route-4
+     - mend-route-3 from its detailed route: clock buffers on over 800 um
+       sized up, supply relief toward feeding strap pairs only
+     - final; sign-off partial mend-partial-4 (slack, clocks)
+     - -0.17 (slow wires); -0.076 (sign-off)
+     - -15.56
+     - +0.08 (fast wires); +0.045 (sign-off)
+     - as mend-route-3
+     - 0
+     - 1.98
+     - `Closing the mended layout <mend_closure.rst>`_
+   * - mend-route-5
+     - as mend-route-4, late nets over twice their reach laid again (7)
+     - final; sign-off partial mend-partial-5 (slack, clocks)
+     - -0.09 (slow wires); -0.012 (sign-off)
+     - -1.14
+     - +0.08 (fast wires); +0.044 (sign-off)
+     - as mend-route-3
+     - 0
+     - 1.98
+     - `Closing the mended layout <mend_closure.rst>`_
+   * - mend-route-6
+     - as mend-route-5 with a second pass of late nets (2 more)
+     - final; sign-off partial mend-partial-6 (slack)
+     - -0.09 (slow wires); -0.013 (sign-off)
+     - -1.04
+     - +0.08 (fast wires); +0.044 (sign-off)
+     - as mend-route-3
+     - 0
+     - 1.98
+     - `Closing the mended layout <mend_closure.rst>`_
+   * - mend-route-7
+     - as mend-route-5 at 1.6 times the reach (11 nets) (commit bb186b0)
+     - GDS, views; sign-off partial mend-partial-7 (slack), full sign-off
+       mend-signoff-2
+     - -0.06 (slow wires); +0.034 (sign-off)
+     - -0.68
+     - +0.07 (fast wires); +0.044 (sign-off)
+     - as mend-route-3
+     - 0
+     - 1.99
+     - `Closing the mended layout <mend_closure.rst>`_
 
 The synthesis row gives the estimate of synthesis itself, with ideal clocks
 and wires by fanout. From l4-place-3 on, placement repairs setup.

@@ -201,3 +201,6 @@ column (mend-route-1 read 1.397% there before the column was filled and the
 straps moved); idle power (7.29%), hold cells (0.53%), the clock tree and the
 timing model passed. A clean clone ran ``make ci`` in 66 minutes and built a
 final DEF and netlist identical to these.
+
+The run record *Closing the mended layout* takes these three items up from
+mend-route-3's routed database.

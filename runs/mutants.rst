@@ -447,3 +447,12 @@ the ordering run, and the survivors are 10, 11, 31, 93, 100, 108, 109 and
        ``bist_fault`` runs for bank 0 in both simulators, while the same
        change at ``count_q`` 1 fails the idle run (BIST status
        ``0x00000006``, expected ``0x0003ff02``).
+
+The full sign-off run mend-signoff-2, on the same RTL, set mutants 2 and 19
+of the all-modules draw aside by the command's rule for changes that touch
+only a RAM's idle pins, unused reads, the order of words or scan mode, and
+redrew them. It reached 27 of 30 over all modules (90.0%) and 15 of 20 in
+the control draw (75.0%), and its survivors are those of mend-bench-2 but
+mutant 2: 10, 11 and 31 over all modules and 93, 100, 108, 109 and 110 in
+the control draw, each given in the tables above
+(``runs/signoff_mend_signoff_2.txt``).

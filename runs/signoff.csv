@@ -5,19 +5,19 @@ orthoclase_sed,bench_cycles,69825
 orthoclase_sed,bench_es_mbps,2443
 orthoclase_sed,bench_idle_end_ns,36973
 orthoclase_sed,bench_idle_start_ns,5597
-orthoclase_sed,cell_area_um2,1.98019e+06
+orthoclase_sed,cell_area_um2,1.98515e+06
 orthoclase_sed,core_area_um2,4.46328e+06
 orthoclase_sed,die_area_um2,4.51961e+06
 orthoclase_sed,excepted_endpoints,3233
 orthoclase_sed,exceptions,25
-orthoclase_sed,hold_slack_ns,0.043193
+orthoclase_sed,hold_slack_ns,0.044477
 orthoclase_sed,max_delays_ns,27.843
 orthoclase_sed,period_ns,7.843
-orthoclase_sed,power_mw,81.2839
-orthoclase_sed,setup_slack_ns,-0.046292
+orthoclase_sed,power_mw,81.4317
+orthoclase_sed,setup_slack_ns,0.033566
 orthoclase_sed,synth_cells,121259
 orthoclase_sed,timed_endpoints,120770
-orthoclase_sed,wire_length_um,1.03418e+07
+orthoclase_sed,wire_length_um,1.03392e+07
 orthoclase_sed_bitplane,bench_busy_end_ns,580476
 orthoclase_sed_bitplane,bench_busy_start_ns,5605
 orthoclase_sed_bitplane,bench_cycles,73289
