@@ -2,25 +2,22 @@ Integration notes
 =================
 
 ``orthoclase_sed`` reaches the chip as one flat hardened block in IHP SG13G2:
-four decode lanes serving 16 streams, 10 SRAMs and about 118,700 synthesized
+four decode lanes serving 16 streams, 10 SRAMs and about 121,300 synthesized
 cells on an outline of 2445.12 x 1848.42 um. You place it as a macro, feed
 it from the chip's TopMetal2 grid through its TopMetal1 supply taps, and
 time it at chip level with its timing models.
 
 This guide describes the block as the current RTL defines it. Its layout
-figures are those of release 1.0 (commit ``f426254``), the last layout that
-sign-off passed: rebuilt from a clean checkout, it is identical to that of
-run l4-route-18, and sign-off runs l4-signoff-4 and l4-signoff-5 judged it
-with SIGNOFF PASS. Layout figures are those of l4-route-18 unless a table
-names another run.
+figures are those of run mend-route-7 unless a table names another run:
+that layout was made from the mended RTL by the flow of commit ``bb186b0``,
+and sign-off run mend-signoff-2 judged it with SIGNOFF PASS.
 
-The RTL has since been mended (the one-row VC-1 bitplane fault and six
-other defects, listed with the open items at the end of this guide). Release
-1.0 has those defects. The layout of the mended RTL (run mend-route-3) keeps
-the outline, but its TopMetal1 straps and supply taps stand 26 um further
-west, and its pins moved along their edges, so the pin and tap tables below
-hold for release 1.0 alone. It misses setup by 0.046 ns in sign-off and is
-not signed off, so no layout of the mended RTL can be taken yet.
+Release 1.0 (commit ``f426254``, run l4-route-18, sign-off runs l4-signoff-4
+and l4-signoff-5) is the earlier layout that sign-off passed. Its RTL has
+the seven defects listed with the open items at the end of this guide. The
+mended layout keeps release 1.0's outline, but its TopMetal1 straps and
+supply taps stand 26 um further west and its pins moved along their edges,
+so take the pin and tap tables of the layout that you integrate.
 
 Outline and placement
 ---------------------
@@ -54,7 +51,7 @@ layout. Signal pins are 0.20 x 0.72 um on Metal2 (north and south) and
 0.72 x 0.20 um on Metal3 (west and east), and reach the die edge. The bits
 of a bus are not in order along the edge.
 
-.. list-table:: Interfaces by edge (run l4-route-18)
+.. list-table:: Interfaces by edge (run mend-route-7)
    :header-rows: 1
 
    * - Edge
@@ -65,16 +62,16 @@ of a bus are not in order along the edge.
      - Stream input
      - ``in_tdata[63:0]``, ``in_tkeep[7:0]``, ``in_tid[3:0]``, ``in_tuser``,
        ``in_tlast``, ``in_tvalid``, ``in_tready``
-     - y = 981 to 1074, at mid-height
+     - y = 774 to 1074, at mid-height
    * - East
      - Report output
      - ``rpt_tdata[63:0]``, ``rpt_tlast``, ``rpt_tvalid``, ``rpt_tready``
-     - y = 508 to 607, beside the lowest bank channel
+     - y = 405 to 550, beside the lowest bank channel
    * - North
      - Register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
        ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``reg_irq``
-     - x = 15 to 768, over the input zone and the FIFO column
+     - x = 15 to 751, over the input zone and the FIFO column
    * - South
      - Clocks
      - ``core_clk``, ``test_clk0`` to ``test_clk3``
@@ -83,7 +80,7 @@ of a bus are not in order along the edge.
      - Core reset and test
      - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
-     - x = 775 to 1652, between the error queue and the bank column
+     - x = 759 to 1651, between the error queue and the bank column
 
 Every port has a buffer of its own inside the block. The constraints drive
 each input from an ``sg13g2_buf_4`` and load each output with 10 fF, so a
@@ -141,7 +138,7 @@ Keep-outs and free layers
 -------------------------
 
 The abstract LEF obstructs Metal1 to Metal5 over the whole block, apart from
-the pin shapes, and TopMetal1 from x = 35.28 to 2398.28 um over its full
+the pin shapes, and TopMetal1 from x = 9.28 to 2429.28 um over its full
 height. Route nothing of the chip over the block on those layers. The two
 narrow TopMetal1 strips at the west and east ends are open in the abstract
 but lie inside the outline, so treat them as blocked too.
@@ -174,7 +171,7 @@ Supply taps
 Five TopMetal1 straps of each net end in a tap at the south edge
 (y = 0 to 10 um) and another at the north edge (y = 1838.42 to 1848.42 um),
 20 taps in all. Each tap is a 20 x 10 um pin shape. The ``VDD`` taps stand at
-x = 285.28, 765.28, 1245.28, 1725.28 and 2205.28 um (centres), and each
+x = 259.28, 739.28, 1219.28, 1699.28 and 2179.28 um (centres), and each
 ``VSS`` tap 23 um east of a ``VDD`` tap. The generated tables list all 20 and
 are checked against the feed points that sign-off is given.
 
@@ -195,7 +192,7 @@ every flop, every clock gate open). A static drop grows in proportion to the
 current, so the fourth column is the third times 1.25, and the last column
 gives what is left of the 2% for the chip.
 
-.. list-table:: Block drop and the share left for the chip (run l4-route-18)
+.. list-table:: Block drop and the share left for the chip (run mend-route-7)
    :header-rows: 1
 
    * - Case
@@ -204,34 +201,35 @@ gives what is left of the 2% for the chip.
      - Drop at 1.25 times, VDD / VSS
      - Left of 2% for the levels above, VDD / VSS
    * - Functional workload
-     - 77.1 mW (64.3 mA)
-     - 0.98% / 0.93%
-     - 1.22% / 1.16%
-     - 0.78% / 0.84% (9.4 / 10.1 mV)
+     - 79.3 mW (66.1 mA)
+     - 1.46% / 0.87%
+     - 1.82% / 1.09%
+     - 0.18% / 0.91% (2.1 / 10.9 mV)
    * - Scan shift
-     - 110.8 mW (92.3 mA)
-     - 1.47% / 1.58%
-     - 1.84% / 1.98%
-     - 0.16% / 0.02% (1.9 / 0.3 mV)
+     - 113.8 mW (94.9 mA)
+     - 1.38% / 1.45%
+     - 1.73% / 1.81%
+     - 0.27% / 0.19% (3.3 / 2.3 mV)
 
-Shift has the larger power, so it sets the case. In shift the block takes
-almost all of the 2%, and leaves the chip's grid above the taps 1.9 mV on
-``VDD`` and 0.3 mV on ``VSS`` in scan test. The worst ``VSS`` drop lies at
-the west edge (x = 6 um, y = 892 um), beside the scanner. Static drop
-follows the current, so a chip whose grid takes more than that share in
-scan test must shift more slowly: at 40 MHz instead of 50 MHz the block's
-own shift drop falls by a fifth. How the 2% is shared between the block and
-the chip is for the chip team to set. The pictures of each rail's drop in
-``runs/`` (``ir_func_VDD.png`` and the other three) show where the drop
-lies.
+Shift has the larger power, so it sets the 2% case, and both modes meet it.
+Over the two modes the block leaves the chip's grid above the taps 2.1 mV on
+``VDD`` (the functional workload, whose worst ``VDD`` drop lies at the lanes'
+west edge beside the FIFO column) and 2.3 mV on ``VSS`` (scan shift, worst
+at x = 824 um, y = 779 um, at the same edge). Static drop follows the
+current, so a chip whose grid takes more than that share in scan test must
+shift more slowly: at 40 MHz instead of 50 MHz the block's own shift drop
+falls by a fifth. How the 2% is shared between the block and the chip is for
+the chip team to set. The pictures of each rail's drop in ``runs/``
+(``ir_func_VDD.png`` and the other three) show where the drop lies.
 
-For the chip's power budget, the workload run gives 75.8 mW of standard-cell
-power and 1.3 mW in the SRAMs at the typical corner, and the idle run
-5.73 mW of standard-cell power with no stream active (run l4-route-18,
+For the chip's power budget, the workload run gives 77.9 mW of standard-cell
+power and 1.4 mW in the SRAMs at the typical corner, and the idle run
+5.68 mW of standard-cell power with no stream active (run mend-route-7,
 idle power check with the RTL bench's activity). Simulated on the routed
-netlist, the same workload draws 65.0 mW of standard-cell power and 1.2 mW
-in the SRAMs, and the idle run 5.73 mW. Use the larger, propagated figure
-for the supply budget, because the simulation counts no glitches.
+netlist of release 1.0 (run l4-route-18; not run on mend-route-7), the same
+workload drew 65.0 mW of standard-cell power and 1.2 mW in the SRAMs, and
+the idle run 5.73 mW. Use the larger, propagated figure for the supply
+budget, because the simulation counts no glitches.
 
 Clocks
 ------
@@ -248,13 +246,13 @@ Clocks
      - ``core_clk``
      - 7.843 ns
      - func, mbist
-     - 12,143 registers through four group clock muxes and the root clock
+     - 12,168 registers through four group clock muxes and the root clock
        gates, and the 15 SRAM clock pins
    * - ``reg_clk``
      - ``reg_clk``
      - 40 ns, asynchronous to ``core_clk``
      - func, mbist
-     - the register port's 86 registers
+     - the register port's 88 registers
    * - ``test_clk0`` to ``test_clk3``
      - ``test_clk0`` to ``test_clk3``
      - 20 ns, rising at 0, 5, 10 and 15 ns
@@ -265,7 +263,7 @@ Clocks
      - ``test_clk0``
      - 20 ns
      - capture
-     - all 12,229 registers
+     - all 12,256 registers
 
 The timing models' arcs start at the clock pins, so they carry the block's
 insertion delay. When you build the chip's clock tree, give each clock pin
@@ -278,7 +276,7 @@ The table gives the arrival of the rising edge at the block's registers,
 measured from the edge at the clock pin with propagated clocks on extracted
 wires and without derates. SRAM clock pins are left out.
 
-.. list-table:: Clock arrival at the registers in ns, earliest / mean / latest (skew), run l4-route-18
+.. list-table:: Clock arrival at the registers in ns, earliest / mean / latest (skew), run mend-route-7
    :header-rows: 1
 
    * - Clock, mode
@@ -286,47 +284,47 @@ wires and without derates. SRAM clock pins are left out.
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``core_clk``, func
-     - 2.237 / 2.465 / 2.808 (0.570)
-     - 1.435 / 1.589 / 1.841 (0.405)
-     - 0.976 / 1.086 / 1.285 (0.309)
+     - 2.196 / 2.378 / 2.709 (0.513)
+     - 1.433 / 1.534 / 1.792 (0.358)
+     - 0.992 / 1.049 / 1.263 (0.271)
    * - ``reg_clk``, func
-     - 2.413 / 2.417 / 2.422 (0.008)
-     - 1.564 / 1.568 / 1.571 (0.008)
-     - 1.068 / 1.072 / 1.076 (0.008)
+     - 2.705 / 2.713 / 2.729 (0.024)
+     - 1.761 / 1.768 / 1.777 (0.015)
+     - 1.210 / 1.216 / 1.223 (0.013)
    * - ``test_clk0``, shift
-     - 1.912 / 2.199 / 2.472 (0.560)
-     - 1.217 / 1.428 / 1.627 (0.410)
-     - 0.817 / 0.985 / 1.137 (0.320)
+     - 2.076 / 2.141 / 2.331 (0.255)
+     - 1.322 / 1.368 / 1.503 (0.182)
+     - 0.884 / 0.923 / 1.028 (0.144)
    * - ``test_clk1``, shift
-     - 2.558 / 2.682 / 2.843 (0.285)
-     - 1.651 / 1.725 / 1.852 (0.202)
-     - 1.133 / 1.180 / 1.290 (0.157)
+     - 2.468 / 2.554 / 2.736 (0.268)
+     - 1.573 / 1.631 / 1.787 (0.214)
+     - 1.059 / 1.108 / 1.239 (0.180)
    * - ``test_clk2``, shift
-     - 2.287 / 2.421 / 2.574 (0.287)
-     - 1.456 / 1.532 / 1.631 (0.175)
-     - 0.987 / 1.030 / 1.096 (0.109)
+     - 2.232 / 2.316 / 2.429 (0.197)
+     - 1.427 / 1.491 / 1.566 (0.140)
+     - 0.971 / 1.019 / 1.068 (0.097)
    * - ``test_clk3``, shift
-     - 2.430 / 2.560 / 2.774 (0.344)
-     - 1.562 / 1.643 / 1.792 (0.230)
-     - 1.058 / 1.120 / 1.231 (0.173)
+     - 2.249 / 2.349 / 2.761 (0.513)
+     - 1.456 / 1.523 / 1.815 (0.358)
+     - 1.005 / 1.050 / 1.276 (0.271)
    * - ``test_clk``, capture
-     - 1.912 / 2.453 / 2.836 (0.924)
-     - 1.217 / 1.577 / 1.851 (0.635)
-     - 0.817 / 1.075 / 1.288 (0.471)
+     - 2.076 / 2.333 / 2.754 (0.678)
+     - 1.322 / 1.500 / 1.813 (0.491)
+     - 0.884 / 1.022 / 1.273 (0.389)
 
 Every row comes from the clock tree check on that layout, which reports the
 capture clock as well but limits it in nothing. Insertion delay is limited
 to 3.0 ns in the core domain, and skew to 0.7 ns in the core domain and in
 each shift group, and both are met at every corner. In capture the four
 groups' trees meet on ``test_clk0``. Each tree is balanced within its own
-group, and their means differ by up to 0.48 ns, which gives the capture
+group, and their means differ by up to 0.41 ns, which gives the capture
 row its spread. Sign-off times capture with these arrivals and meets setup
 and hold in it. ``reg_clk`` has no limit of its own.
 
 The SRAM clock pins switch ahead of the registers of their own wrapper, so
-that the macro inputs keep their hold. This lead is 0.71 to 1.31 ns at the
-slow corner, 0.45 to 0.83 ns at the typical and 0.31 to 0.56 ns at the fast,
-over the 15 macro clock pins (run l4-route-18). It is internal to the block
+that the macro inputs keep their hold. This lead is 0.70 to 1.26 ns at the
+slow corner, 0.45 to 0.80 ns at the typical and 0.30 to 0.54 ns at the fast,
+over the 15 macro clock pins (run mend-route-7). It is internal to the block
 and does not change what the chip sees at the pins.
 
 Resets
@@ -368,7 +366,7 @@ tester inputs with the 9 ns budget.
 Scan
 ----
 
-Scan is full. The 12,229 registers fall into four shift groups, each clocked
+Scan is full. The 12,256 registers fall into four shift groups, each clocked
 by its own test clock in shift and holding four chains, and every chain
 stays inside its group, so there is no lockup latch. Chains are ordered by
 placement, so their contents and lengths change with each layout: generate
@@ -376,7 +374,7 @@ the tester's patterns from the final netlist and its chain report
 (``build/flow/scan_chains.rpt``), which names the first and last flop of
 each chain.
 
-.. list-table:: Scan chains (run l4-route-18)
+.. list-table:: Scan chains (run mend-route-7)
    :header-rows: 1
 
    * - Group
@@ -389,32 +387,32 @@ each chain.
      - ``test_clk0``
      - 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 799, 799, 799, 799
-     - 3,196
+     - 802, 802, 802, 802
+     - 3,208
    * - 1
      - ``test_clk1``
      - 4 to 7
      - ``scan_in[7:4]``, ``scan_out[7:4]``
-     - 771, 771, 771, 772
-     - 3,085
+     - 772, 773, 772, 773
+     - 3,090
    * - 2
      - ``test_clk2``
      - 8 to 11
      - ``scan_in[11:8]``, ``scan_out[11:8]``
-     - 751, 751, 751, 752
-     - 3,005
+     - 752, 753, 752, 753
+     - 3,010
    * - 3
      - ``test_clk3``
      - 12 to 15
      - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - 735, 736, 736, 736
-     - 2,943
+     - 737, 737, 737, 737
+     - 2,948
 
 Group 0 holds lane 0, the scanner, the error queue, the report path, the
 registers and the register port. Group 1 holds lane 1, the dispatcher and
 bank 0, group 2 lane 2, the crossbar, the state store and bank 1, and group 3
 lane 3, banks 2 and 3 and the memory BIST controller. The units document
-lists each unit's group. A full load takes 799 shift cycles (16.0 us at
+lists each unit's group. A full load takes 802 shift cycles (16.0 us at
 50 MHz).
 
 The tester's supply limits the peak current, so the groups shift on edges
@@ -446,7 +444,7 @@ A gate-level shift simulation of the routed netlist shifts random data and
 a walking one through all 16 chains with the four staggered clocks, and a
 proof from the cells' Liberty functions shows that ``scan_en`` alone selects
 every scan input and opens every root clock gate. Both pass on run
-l4-route-18. No test patterns have been generated for the block, so its
+mend-route-7. No test patterns have been generated for the block, so its
 fault coverage is not known.
 
 Memory BIST
@@ -492,9 +490,8 @@ register fields.
      - ``u_error_queue.u_ram.u_macro``
 
 The test names a failing macro, not the failing address or bit. The bench's
-``bist`` run passes on the RTL, and in sign-off runs l4-signoff-4 and
-l4-signoff-5 it passed on the synthesized and on the routed netlist of the
-release layout (gate-level
+``bist`` run passes on the RTL, and in sign-off run mend-signoff-2 it passed
+on the synthesized and on the routed netlist of mend-route-7 (gate-level
 items ``synth/test=bist`` and ``final/test=bist``), with every other bench
 run.
 
@@ -541,9 +538,9 @@ outside the kit's views. The timing models are written from the functional
 copy without its driving cells, because a driving cell would be counted
 into every arc.
 
-The views of run l4-route-18 hold all three corners and the four modes'
+The views of run mend-route-7 hold all three corners and the four modes'
 constraints, and ``make model-check`` found each corner's model within
-3.2 ps of flat timing of the routed layout on 92 arcs.
+5.1 ps (slow), 2.0 ps (typical) and 1.6 ps (fast) of flat timing of the routed layout on 92 arcs.
 
 The timing models cover the functional mode only. Time the mbist, shift and
 capture modes of the block flat, with its netlist, the corner's SPEF and the
@@ -558,7 +555,7 @@ repository root after a new layout, naming the run:
 
 .. code-block:: sh
 
-   python3 scripts/integration_tables.py build/flow/final.def signoff/supply_taps.toml --run l4-route-18
+   python3 scripts/integration_tables.py build/flow/final.def signoff/supply_taps.toml --run mend-route-7
 
 The script prints the pin count of each edge and compares the supply taps
 with the sign-off feed points. It exits with status 1 and names the file and
@@ -570,25 +567,27 @@ taps differ from the feed points (seen with one tap moved by 1 um).
 Open items
 ----------
 
-Sign-off runs l4-signoff-4 and l4-signoff-5 gave SIGNOFF PASS on the
-layout of release 1.0. The items below stay open in ``signoff/pending`` from the
-project's own checks and bench runs, with their figures.
+Sign-off run mend-signoff-2 gave SIGNOFF PASS on mend-route-7. The items below
+stay open in ``signoff/pending`` from the flow's own readings and the bench
+runs, with their figures.
 
-.. list-table:: Open items (runs l4-route-18 and l4-signoff-4)
+.. list-table:: Open items (runs mend-route-7 and mend-signoff-2)
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
    * - Global route overflow
-     - 19,102 gcell edges over the capacity that the layer adjustments
-       leave, none short of free tracks
-     - None, because the detailed route is clean
-   * - Setup on global routes
-     - -0.04 ns before detailed routing; +0.010 ns in the flow's routed
-       reading and +0.083 ns in sign-off
-     - None for this layout. A new placement may move the lanes' paths by
-       about 0.2 ns
+     - 27,663 gcell edges over the capacity that the layer adjustments
+       leave, 2,326 of them short of free tracks
+     - None, because the detailed route and every repair after it end
+       clean
+   * - Setup in the flow's own readings
+     - -0.35 ns on global routes (one clock gate enable) and -0.06 ns on
+       the flow's extraction after the routed repairs; sign-off reads
+       +0.034 ns
+     - None for this layout. A new placement or route may move the lanes'
+       code-length loop by a few hundredths of a nanosecond either way
    * - VC-1 escapes take two cycles
      - 3,222 Mb/s on 16 escape-dense streams, 881 Mb/s on one lane, against
        1,280 and 320 Mb/s
@@ -597,19 +596,15 @@ project's own checks and bench runs, with their figures.
    * - Defects of release 1.0
      - seven bench tests fail on release 1.0's RTL and pass on the mended
        RTL (run record *RTL mends after release 1.0*)
-     - A one-row Norm-6 or Diff-6 VC-1 bitplane is read with the previous
-       plane's skip decisions; the first segment through a lane can be
-       overwritten after power-up; an MPEG-2 picture of exactly 8,192
-       macroblocks reports its last macroblock; a fault in a repeated VC-1
-       slice header keeps the macroblock layer on or carries a wrong
-       address; a disable or timeout before a picture's map open loses its
-       map record; and a core reset close to a ``reg_clk`` edge can hang
-       the register port or mix two transfers
-   * - Layout of the mended RTL
-     - run mend-route-3: routes clean, with the lanes at 68.9% and 68.4% of
-       their regions, and misses setup by 0.046 ns in sign-off on the lanes'
-       code-length loop
-     - No signed-off layout has the mends yet
+     - None for mend-route-7, which has the mends. Release 1.0 reads a
+       one-row Norm-6 or Diff-6 VC-1 bitplane with the previous plane's
+       skip decisions; can overwrite the first segment through a lane after
+       power-up; reports the last macroblock of an MPEG-2 picture of
+       exactly 8,192 macroblocks; keeps the macroblock layer on or carries a
+       wrong address after a fault in a repeated VC-1 slice header; loses
+       the map record of a disable or timeout before a picture's map open;
+       and can hang the register port or mix two transfers on a core reset
+       close to a ``reg_clk`` edge
 
 These were not checked at all: metal density and fill, since the sign-off
 command does not check density; scan test patterns and their fault coverage;

@@ -359,6 +359,54 @@ shift activity in the shift case:
      - about 1.0 ns
      - marked
 
+The shift drop of mend-route-3 stood at the west end of a lane row, where
+the rows begin beside the FIFO column and the nearest TopMetal1 pair has its
+``VDD`` strap over the macros' edge: the supply relief stage had moved a
+32.6 uW buffer toward that pair. The stage now moves cells only toward pairs
+whose two straps cross the cell's row piece (run record *Closing the mended
+layout*).
+
+On the final database of run mend-route-7 (the mended RTL, flow of commit
+``bb186b0``; 1,985,141 um2 of standard cells), with the SRAM inputs at their
+shift activity in the shift case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - IR drop, functional workload (79.3 mW)
+     - VDD 1.458%, VSS 0.871%
+     - 1.6%
+     - pass
+   * - IR drop, shift (113.8 mW)
+     - VDD 1.382%, VSS 1.445% (at ``rebuffer15262``, 824.0, 779.0 um, at
+       the lanes' west edge)
+     - 1.6%
+     - pass
+   * - Hold buffers
+     - 908 cells, 10,339 um2 (0.52%)
+     - under 2%
+     - pass
+   * - Idle power
+     - 5.68 of 77.86 mW, 7.30% of full load, 12,256 of 12,256 flops paired
+     - 15%
+     - pass
+   * - Core domain, slow, typical and fast
+     - insertion 2.709, 1.792 and 1.263 ns; skew 0.513, 0.358 and 0.271 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - Shift groups, every corner
+     - insertion at most 2.761 ns, skew at most 0.513 ns
+     - 3.0 ns, 0.7 ns
+     - pass
+   * - SRAM lead, slow
+     - 0.696 to 1.263 ns over the 15 macro clock pins
+     - about 1.0 ns
+     - marked
+
 Checks seen to fail
 -------------------
 

@@ -198,7 +198,13 @@ on estimated wires at the slow corner takes the next larger size. One
 ``sg13g2_buf_2`` on 190 fF, whose edge read 0.27 ns on estimates and 0.61 ns
 on the routed wires, had made a lane's registers 0.6 ns late (core insertion
 3.15 ns and skew 0.95 ns at the slow corner); sized up to ``sg13g2_buf_8`` it
-left 2.80 ns and 0.61 ns.
+left 2.80 ns and 0.61 ns. The tree builder also clusters by distance, so a
+buffer in one channel of the FIFO column can drive leaf buffers in the next,
+and its wire then runs round the macro between them. The repair on the
+routed database sizes every clock buffer that drives more than 800 um of
+routed wire up to ``sg13g2_buf_16``: one ``sg13g2_buf_8`` on 1,832 um had put
+a slice FIFO's write-port register 0.603 ns after the port registers' mean in
+scan capture, over the 0.6 ns limit.
 
 In scan capture every register runs on ``test_clk``, and the port budgets
 count from that clock's mean arrival over all registers. The register port's
@@ -381,7 +387,13 @@ gap is filled.
 TopMetal1 pairs stand 80 um apart, 20 um wide with 3 um between VDD and VSS,
 the first VDD strap centred 14 um into the core, which keeps every rail within
 40 um of a way up, except the VSS rails of the last 68 um at the east edge,
-where the 31st VDD strap leaves no room for a VSS strap. Only five straps of a net
+where the 31st VDD strap leaves no room for a VSS strap, and the VDD rails of
+the lanes' rows, which begin at 755 um beside the FIFO column: the pair there
+has its VDD strap over the macros' edge, so these rails reach their first VDD
+strap at 809 um. A pair feeds a row piece only where both its straps cross
+it, and the supply relief stage moves cells that draw much in shift only
+toward such a pair (one 32.6 uW buffer moved toward the pair over the FIFO
+column's edge had taken that row end to 1.625% of drop). Only five straps of a net
 carry taps; the others take their current through the Metal5 straps and
 their vias to TopMetal1, so the strap width, which sets both the strap's
 resistance and the cuts at each crossing, decides most of the drop, and it
@@ -460,7 +472,13 @@ Timing is repaired in this order: setup at placement, setup and hold after
 the clock tree at both corners, setup and hold on global routes (the reset
 tree and the SRAM read nets kept from it, since it had rebuilt the reset
 along detours), setup and hold on extracted wires after detailed routing,
-and hold under the scan capture constraints on extracted wires.
+and hold under the scan capture constraints on extracted wires. Where the
+lanes' wires crowd, the detailed router lays some nets of the code-length
+loop several times as long as their pins' reach, so after the repair on
+extracted wires every net of a path that still misses setup, with over
+150 um of wire and more than 1.6 times its pins' half perimeter, is held to
+1.3 times that half perimeter plus 40 um and routed again, and the repair
+runs once more.
 
 Extracted wires are read as sign-off reads each corner: the technology LEF's
 via resistance (20 ohm a cut on Via1 to Via4), and the platform's extraction

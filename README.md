@@ -10,7 +10,7 @@ bit per macroblock for each picture on a 64-bit report stream. It is one flat
 hardened block, `orthoclase_sed`, in IHP SG13G2 at 127.5 MHz, with 10 SRAMs
 and about 122,000 synthesized cells.
 
-![Layout of run mend-route-3, the mended RTL's final database (setup not closed), drawn from its DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
+![Layout of run mend-route-7, the mended RTL's final database, drawn from its DEF: cells coloured by unit, SRAMs in grey, clock trunks in black; the FIFO column with the error queue at its south end on the west, the four lanes in the middle, and the bank column with the state macro between banks 1 and 2 on the east](runs/layout.png)
 
 ## Status
 
@@ -27,25 +27,25 @@ mend-bench-2: lines 95.9%, branches 93.0%, mutants 26 of 30 and 15 of 20;
 `runs/mutants.rst` gives each survivor's catching test or the reason none
 can catch it).
 
-**The layout of the mended RTL is not closed: it misses setup by 0.046 ns
-in sign-off.** Run mend-route-3 laid it out from synthesis on the outline
-frozen at RTL freeze (2445.12 x 1848.42 um, 4,519,600 um2 against the die
-area limit of 4,519,700 um2). The FIFO column's channels and free rows now
-take the input logic at the lane regions' density, which gives the lanes 19
-um more width, and the VC-1 bitplane step is 123 cells a lane smaller, so
-the lane-pair regions placed at 68.9% and 68.4%, under the plan's 70%, which
-the floorplan check holds again (`runs/lane_room.rst`). The detailed route
-ends clean, and so do the routed repair, the supply relief and the capture
-hold repair. Setup after them reads -0.13 ns in the flow and -0.046 ns in
-sign-off, on the lanes' code-length loop in lanes 1 and 2 (22 endpoints),
-and the project's IR check finds 1.625% of drop on VDD in scan shift against
-1.6%. Every other own check passes on it.
-The sign-off command judged it in every mode (run mend-signoff-1,
-`runs/signoff_mend_signoff_1.txt`): 28 checks pass, DRC, LVS, antennas, the
-electrical limits, the gate-level bench runs, equivalence, IR drop and the
-crossings among them, and two fail, slack (-0.046 ns in the functional and
-BIST modes) and clocks (one port register of the capture mode 3 ps over its
-0.6 ns skew limit). Both stand in `signoff/pending`.
+**The layout of the mended RTL, run mend-route-7, passes sign-off in every
+mode (run mend-signoff-2, `runs/signoff_mend_signoff_2.txt`: SIGNOFF PASS, 30 checks passed),
+and every project check passes on it.** It is laid out from synthesis on the
+outline frozen at RTL freeze (2445.12 x 1848.42 um, 4,519,600 um2 against
+the die area limit of 4,519,700 um2). The FIFO column's channels and free
+rows take the input logic at the lane regions' density and the VC-1
+bitplane step is lean, so the lane-pair regions placed at 68.9% and 68.4%,
+under the plan's 70% (`runs/lane_room.rst`). Three repairs on the routed
+database closed what mend-route-3 had left open (`runs/mend_closure.rst`):
+clock buffers that drive over 800 um round the FIFO macros are sized up,
+which brings the capture mode's port registers within 0.6 ns of their mean;
+the supply relief moves hot cells only toward strap pairs that feed their
+own rows, which takes the shift IR drop to 1.38% on VDD and 1.45% on VSS;
+and the late nets of the lanes' code-length loop that the router took far
+round are laid again under a length limit before a last repair, which takes
+setup from -0.046 ns to +0.034 ns in sign-off. The flow's own extraction
+still reads the loop at -0.06 ns (TNS -0.68 ns), 0.09 ns below sign-off,
+and that reading stays listed as `routed_slack`. The release bars were not
+run on it.
 
 **Release 1.0 is commit `f426254`**, laid out from the RTL frozen at
 `028a29f`, which has the defects of `runs/rtl_mends.rst`. The sign-off
@@ -55,51 +55,52 @@ over every mode and corner, and the project's own checks passed on it. The
 bitplane ECO on that layout (`eco/`, run at commit `2f1f194`) was never
 signed off, and the mended RTL takes its fix.
 
-The table gives the mended RTL's layout, run mend-route-3, made from the
-RTL and flow of commit `9f2471c`, which later commits leave unchanged, and
-judged by sign-off run mend-signoff-1 and the project's own checks at commit
-`4bf3b86`; mend-bench-2 is the sign-off bench run on the same RTL.
+The table gives the mended RTL's layout, run mend-route-7, made from the
+RTL and flow of commit `bb186b0`, which later commits leave unchanged (a
+clean clone rebuilt the same routed DEF and netlist), and judged by sign-off
+run mend-signoff-2 and the project's own checks on the files of commit `d621b2b`;
+mend-bench-2 is the sign-off bench run on the same RTL.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Clock | 127.5 MHz (7.843 ns), every corner | setup -0.046 ns in sign-off (lanes 1 and 2, 22 endpoints), -0.13 ns in the flow's routed reading; hold +0.043 ns | mend-signoff-1, mend-route-3 | open (pending) |
-| Global route | no overflow before detailed routing | 27,663 gcell edges over the adjusted capacity, 2,326 short of free tracks | mend-route-3 | open (pending) |
-| Detailed route | no router violations | 0 after the detailed route and after every repair | mend-route-3 | met |
-| Lane-pair regions | at most 70% at the first placement (plan) | 68.9% and 68.4% | mend-route-3 | met |
-| DRC, LVS, antennas | clean | clean | mend-signoff-1 | met |
-| Electrical | slew, capacitance, fanout limits | 37 of 37 items pass | mend-signoff-1 | met |
-| Clock skew at the ports | at most 0.6 ns | 0.603 ns for one register in capture mode; every other mode and register within | mend-signoff-1 | open (pending) |
-| Clock-domain crossings | sign-off crossings check | 12 of 12 pass, with the register port's narrowed waivers | mend-signoff-1 | met |
-| Throughput (`FIGURE es_mbps`) | 1,280 Mb/s for 16 streams (locked goal) | 2,443 Mb/s; escape-dense VC-1 3,222 Mb/s | mend-signoff-1, bench run vc1_escapes | met |
-| Size | about 100,000 cells | 121,269 cells at `LANES` = 4 | synthesis, mend-route-3 | LANES chosen by trial synthesis |
-| Die area | at most 4,519,700 um2 | 4,519,600 um2 (2445.12 x 1848.42 um, frozen outline) | mend-signoff-1 | met |
-| Scan shift simulation | every chain shifts | 16 of 16 chains, 12,256 flops; scan enable proof passes | routed netlist, mend-route-3 | met |
-| Four-state reset check | no control output unknown after reset | none unknown | routed netlist, mend-route-3 | met |
-| Insertion delay, skew | core 3.0 ns and 0.7 ns; shift groups 0.7 ns | core 2.78 ns, skew 0.59 ns (slow); shift groups skew at most 0.53 ns | clock tree check, mend-route-3 | met |
-| Static IR drop | 1.6% per rail at measured power | shift VDD 1.625% (113.7 mW), VSS 1.38%; functional VDD 1.47%, VSS 0.87% (79.1 mW), with the SRAM inputs at their shift activity in shift | IR check, mend-route-3 | open (pending): shift VDD |
-| Idle power | at most 15% of full load | 7.29% with the RTL bench's activity (5.67 of 79.05 mW) | idle power check, mend-route-3 | met |
-| Hold-buffer area | under 2% of cell area | 0.53% (906 cells) | hold area check, mend-route-3 | met |
-| Bench runs | all pass | 26 of 26 on the RTL; the sign-off command's runs on the RTL and the synthesized and routed netlists pass (gatesim 24 of 24) | bench, mend-signoff-1 | met |
-| Timing model | within 25 ps of flat timing | 92 arcs within 25 ps at the slow, typical and fast corners | model check, mend-route-3 | met |
-| Equivalence, layout netlist against RTL | proven | routed netlist equal to the RTL | equivalence check and sign-off, mend-route-3 | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 95.9% lines, 93.0% branches; 26 of 30, 15 of 20 | mend-bench-2, mend-signoff-1 | met |
+| Clock | 127.5 MHz (7.843 ns), every corner | setup +0.034 ns, hold +0.044 ns in sign-off; the flow's own routed reading -0.06 ns | mend-signoff-2, mend-route-7 | met in sign-off; flow reading open (pending) |
+| Global route | no overflow before detailed routing | 27,663 gcell edges over the adjusted capacity, 2,326 short of free tracks | mend-route-7 (global route of mend-route-3) | open (pending) |
+| Detailed route | no router violations | 0 after the detailed route and after every repair | mend-route-7 | met |
+| Lane-pair regions | at most 70% at the first placement (plan) | 68.9% and 68.4% | mend-route-7 | met |
+| DRC, LVS, antennas | clean | clean | mend-signoff-2 | met |
+| Electrical | slew, capacitance, fanout limits | 37 of 37 items pass | mend-signoff-2 | met |
+| Clock skew at the ports | at most 0.6 ns | every mode and register within (35 of 35 clock items pass) | mend-signoff-2 | met |
+| Clock-domain crossings | sign-off crossings check | 12 of 12 pass, with the register port's narrowed waivers | mend-signoff-2 | met |
+| Throughput (`FIGURE es_mbps`) | 1,280 Mb/s for 16 streams (locked goal) | 2,443 Mb/s; escape-dense VC-1 3,222 Mb/s | mend-signoff-2, bench run vc1_escapes | met |
+| Size | about 100,000 cells | 121,269 cells at `LANES` = 4 | synthesis, mend-route-7 | LANES chosen by trial synthesis |
+| Die area | at most 4,519,700 um2 | 4,519,600 um2 (2445.12 x 1848.42 um, frozen outline) | mend-signoff-2 | met |
+| Scan shift simulation | every chain shifts | 16 of 16 chains, 12,256 flops; scan enable proof passes | routed netlist, mend-route-7 | met |
+| Four-state reset check | no control output unknown after reset | none unknown | routed netlist, mend-route-7 | met |
+| Insertion delay, skew | core 3.0 ns and 0.7 ns; shift groups 0.7 ns | core 2.71 ns, skew 0.51 ns (slow); shift groups skew at most 0.51 ns | clock tree check, mend-route-7 | met |
+| Static IR drop | 1.6% per rail at measured power | shift VDD 1.38%, VSS 1.45% (113.8 mW); functional VDD 1.46%, VSS 0.87% (79.3 mW), with the SRAM inputs at their shift activity in shift | IR check, mend-route-7 | met |
+| Idle power | at most 15% of full load | 7.30% with the RTL bench's activity (5.68 of 77.86 mW) | idle power check, mend-route-7 | met |
+| Hold-buffer area | under 2% of cell area | 0.52% (908 cells) | hold area check, mend-route-7 | met |
+| Bench runs | all pass | 26 of 26 on the RTL; the sign-off command's runs on the RTL and the synthesized and routed netlists pass (gatesim 24 of 24) | bench, mend-signoff-2 | met |
+| Timing model | within 25 ps of flat timing | 92 arcs at each corner, within 5.1 ps (slow), 2.0 ps (typical) and 1.6 ps (fast) | model check, mend-route-7 | met |
+| Equivalence, layout netlist against RTL | proven | routed netlist equal to the RTL | equivalence check and sign-off, mend-route-7 | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 95.9% lines, 93.0% branches; 27 of 30 and 15 of 20 in mend-signoff-2 (26 of 30 in mend-bench-2) | mend-bench-2, mend-signoff-2 | met |
 
 The static IR drop of each rail at 1.25 times the measured power, drawn from
-mend-route-3's final database: [functional VDD](runs/ir_func_VDD.png),
+mend-route-7's final database: [functional VDD](runs/ir_func_VDD.png),
 [functional VSS](runs/ir_func_VSS.png), [shift VDD](runs/ir_shift_VDD.png),
 [shift VSS](runs/ir_shift_VSS.png).
 
 Not done yet, and known weaknesses:
 
-- The layout of the mended RTL misses setup by 0.046 ns in sign-off on the
-  lanes' code-length loop, where the routed repair gains nothing more, and one
-  port register of the capture mode is clocked 3 ps over its skew limit. The
-  release bars were not run on it.
-- The static IR drop in scan shift reaches 1.625% on VDD, over the 1.6% at
-  measured power (2% at 1.25 times), at the lanes' west edge beside the FIFO
-  column.
+- The flow's own extraction reads the lanes' code-length loop at -0.06 ns
+  on mend-route-7, where sign-off reads +0.034 ns. Sign-off is the judge,
+  but the margin rests on the last repair and on laying eleven late nets
+  again, and a new placement or route may lose it: mend-route-4, which
+  changed only five clock buffers and the supply relief's targets, read
+  0.03 ns worse in sign-off than mend-route-3 (`runs/mend_closure.rst`).
 - Global routing leaves 27,663 gcell edges over the adjusted capacity; the
-  detailed route then ends clean.
+  detailed route then ends clean, but it lays some late nets far round, in
+  the west half of the lanes beside the FIFO channels.
 - The lane regions keep little margin: repair at placement put them 1.0 to
   2.2 points over their expected density in these runs, so a lane that grows
   by about 1.5% would cross 70% (`runs/lane_room.rst`).
