@@ -226,8 +226,8 @@ specification alone.
        2,300 Mb/s at a 4.6-bit mean code, against the locked 2,560 Mb/s
        written for 32 streams.
      - critical
-     - Open. The goal stays listed as pending with its measured figure;
-       the limit itself is the specification's to restate.
+     - Closed. The locked goal now asks 1,280 Mb/s for 16 streams, and the
+       workload run gives 2,443 Mb/s (sign-off run mend-signoff-2).
      - ``workload`` (``FIGURE es_mbps``)
    * - L-2
      - The eight-lane zone widths do not fit a 2.31 mm core; the error

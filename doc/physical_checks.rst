@@ -175,7 +175,7 @@ from placement:
    * - IR drop, functional workload (73.1 mW)
      - VDD 1.59%, VSS 1.70%
      - 1.6%
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Hold buffers
      - 94 cells, 704 um2 of 1,845,372 um2 (0.038%)
      - under 2%
@@ -218,11 +218,11 @@ hook:
    * - IR drop, functional workload (75.0 mW)
      - VDD 2.17%, VSS 1.31%
      - 1.6%
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - IR drop, shift (108.1 mW)
      - VDD 1.81%, VSS 1.56%
      - 1.6%
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Hold buffers
      - 1,378 cells, 14,700 um2 of 1,912,506 um2 (0.77%)
      - under 2%
@@ -234,12 +234,12 @@ hook:
    * - Core domain, slow
      - insertion 3.171 ns, skew 0.531 ns
      - 3.0 ns, 0.7 ns
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Shift groups 0 to 3, slow
      - insertion 3.386, 3.507, 4.296 and 3.145 ns; skew 1.256, 0.355, 0.500
        and 0.223 ns
      - 3.0 ns, 0.7 ns
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Core domain, typical and fast
      - insertion 2.110 and 1.478 ns, skew 0.380 and 0.304 ns
      - 3.0 ns, 0.7 ns
@@ -278,7 +278,7 @@ the slow corner, 1.0 at the typical and 0.88 at the fast):
      - VDD 1.61% (5 pins around ``rebuffer14909`` at 1448.6, 465.2 um; the
        rest of the die under 1.6%), VSS 1.57%
      - 1.6%
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Hold buffers
      - 1,037 cells, 12,316 um2 of 1,987,022 um2 (0.62%)
      - under 2%
@@ -295,7 +295,7 @@ the slow corner, 1.0 at the typical and 0.88 at the fast):
      - insertion 4.418 and 2.695 ns, skew 1.232 and 0.774 ns; latest the
        register port's registers
      - 3.0 ns, 0.7 ns
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Shift groups 1 to 3, every corner; group 0, fast
      - insertion at most 2.788 ns, skew at most 0.495 ns
      - 3.0 ns, 0.7 ns
@@ -337,7 +337,7 @@ shift activity in the shift case:
      - VDD 1.625% (18 pins around ``rebuffer2269`` at 769.5, 774.7 um, at
        the lanes' west edge beside the FIFO column), VSS 1.383%
      - 1.6%
-     - fail, listed as pending
+     - fail (pending while that layout stood)
    * - Hold buffers
      - 906 cells, 10,544 um2 (0.53%)
      - under 2%
